@@ -1,0 +1,292 @@
+Rescaler specification
+======================
+
+The rescaler renders one analog channel's persistence database into up to eight display windows for the
+color mapper of the display ASIC. The database holds 256 time columns by 128 vertical rows of 8-bit
+saturating hit counts. Each display pixel covers a rectangular footprint of the database. Its intensity is
+the sum of the cells under the footprint, with the edge cells weighted by their fractional overlap, divided
+by the footprint area and scaled to 16 bits.
+
+The block is named ``rescaler``. It is flat, runs at 115 MHz on IHP SG13G2 and is placed unchanged in the
+four channel slots of the chip. Ports and registers are specified in the Rescaler interface document. The
+banking is specified in the Rescaler memory map document.
+
+Data flow
+---------
+
+The acquisition block writes the database over a 64-bit valid/ready link in vertical blanking. Each link word
+holds 8 adjacent cells of one row and is written through an asynchronous FIFO into one of eight
+512 x 64 SRAM banks.
+
+For each display line, a strobe on ``ls_strobe`` starts the rendering of 1280 pixel pairs (2560 pixels). The
+step generator finds the window that covers each pair, walks the footprint edges and issues window reads.
+One read of all eight banks returns any window of 4 rows by 8 columns. The window aligner orders those 32
+cells, the horizontal accumulator weights and sums them along each row for both pixels, the vertical
+accumulator weights and sums the rows, and the normalizer multiplies by the window's reciprocal of the
+footprint area. The output stage presents one pair per cycle on ``px_data``.
+
+Coordinates and fields
+----------------------
+
+Source coordinates are unsigned integers in units of 2\ :sup:`-16` cell (16 fraction bits). Column ``c``
+covers coordinates ``[c * 65536, (c + 1) * 65536)``, and rows alike. Display coordinates count pixel pairs
+horizontally (0 to 1279) and lines vertically (0 to 1439).
+
+Each window ``w`` (0 to 7) has the descriptor fields below. Their register layout is in the interface
+document.
+
+========  ======  ==========================================================
+Field     Bits    Meaning
+========  ======  ==========================================================
+``EN``    1       window enabled
+``X``     11      first display pair
+``W``     11      width in pairs (0 covers nothing)
+``Y``     11      first display line
+``H``     11      height in lines (0 covers nothing)
+``OX``    24      source x of the left edge of the first pixel (8.16)
+``OY``    24      source y of the top edge of the first line (8.16)
+``SX``    20      source columns per pixel (4.16), 0x01000 to 0xFFFFF
+``SY``    20      source rows per line (4.16), 0x01000 to 0xFFFFF
+========  ======  ==========================================================
+
+A step written below 0x01000 (1/16) is stored as 0x01000, so that the footprint area is never below
+1/256 cell and the reciprocal fits its format.
+
+Coverage
+--------
+
+Window ``w`` covers pair ``k`` of line ``l`` when ``EN`` is set, ``Y <= l < Y + H`` and
+``X <= k < X + W``. The covering window of a pair is the lowest-numbered window that covers it. A pair that
+no window covers is uncovered, and both its pixels are 0.
+
+Footprint
+---------
+
+For pair ``k`` of line ``l`` in its covering window::
+
+    x0 = OX + 2 * (k - X) * SX          left edge of the left pixel
+    y0 = OY + (l - Y) * SY              top edge of the line
+
+The left pixel covers ``[x0, x0 + SX)`` horizontally, the right pixel ``[x0 + SX, x0 + 2 * SX)``, and both
+cover ``[y0, y0 + SY)`` vertically.
+
+The hardware produces these values with walkers. The vertical walker of a window is loaded with ``OY`` at the
+strobe of line ``Y`` and advances by ``SY`` at each later strobed line that the window covers. The
+horizontal walker of a window is loaded with ``OX`` at the start of each line and advances by ``2 * SX``
+after each pair of its display range, whether the window is visible at that pair or hidden by a
+lower-numbered one. Lines must therefore be strobed in order within a frame, from line 0 upwards, as the
+panel timing does. Blanking strobes (line 1440 or more) may appear in any number between frames.
+
+Cells and weights
+-----------------
+
+An interval ``[a, b)`` of coordinates touches the cells ``first = a >> 16`` to ``last = (b - 1) >> 16``,
+which are ``n = last - first + 1`` cells. The weight of cell ``i`` of the interval is its overlap:
+
+========================  =====================================
+Cell                      Weight
+========================  =====================================
+``first == last``         ``b - a``
+``i == first``            ``(first + 1) * 65536 - a``
+``i == last``             ``b - last * 65536``
+any other                 65536
+========================  =====================================
+
+Every weight lies in 1 to 65536, so 1.0 is represented exactly as 65536 (17 bits). The column weights of a
+pixel add up to ``SX`` and the row weights to ``SY``.
+
+Cells outside the database (row 128 or more, column 256 or more) read as 0. Coordinates never wrap.
+
+Reads and the span
+------------------
+
+The sizing parameter ``SPAN`` (2 or 3) sets the lanes of the accumulators: each pixel has ``N = SPAN + 1``
+column lanes in each of ``N`` rows. A pixel whose footprint touches at most ``N`` columns and ``N`` rows is
+within the span, and this always holds for steps of at most ``SPAN``.
+
+A pair is rendered in one or more window reads:
+
+- The rows of the footprint are split into vertical chunks of ``N`` rows from the first row. The last chunk
+  holds the remainder.
+- If each pixel touches at most ``N`` columns, one horizontal group holds both pixels with all their
+  columns. Otherwise the groups are the left pixel's column chunks of ``N`` columns, from its first column,
+  followed by the right pixel's chunks. Such a group holds one pixel only.
+- The reads are every vertical chunk (outer loop) with every group (inner loop), so
+  ``reads = vertical chunks * groups``. An uncovered pair takes one read slot and reads no bank.
+
+A read at row origin ``r0`` (the chunk's first row) and column origin ``c0`` (the group's first column)
+returns rows ``r0`` to ``r0 + 3`` and columns ``c0`` to ``c0 + 7``. Every cell that a pixel uses in that read
+lies inside it.
+
+Arithmetic
+----------
+
+Each read adds to an accumulator per pixel. For a pixel ``p`` in the group of a read, with its columns ``C``
+in the group and the chunk's rows ``R``::
+
+    H(r)  = sum over c in C of  wx(c) * D(r, c)          for each r in R
+    Hq(r) = H(r) >> 8
+    V     = sum over r in R of  wy(r) * Hq(r)
+    Acc  += V >> 16
+
+``wx`` and ``wy`` are the weights of the footprint, ``D`` is the database. A pixel outside the read's group
+adds nothing. ``H`` is below 2\ :sup:`26`, ``V`` below 2\ :sup:`36`, and ``Acc`` below 2\ :sup:`24`.
+
+The hardware forms ``H`` with an edge multiplier for the first and the last column of the group (the last
+only when the group has two or more columns of that pixel) and adds the columns between them with weight 1.
+``V`` is formed in the same way from the chunk's first and last rows.
+
+Each window has a reciprocal ``R`` (16 bits) and a shift ``S`` derived from its footprint area
+``A = SX * SY`` (40 bits, 32 fraction bits)::
+
+    Q = floor(257 * 2^47 / A)        always 32896 to 257 * 2^23
+    k = max(0, bitlength(Q) - 16)
+    R = Q >> k                       always 2^15 to 2^16 - 1
+    S = 23 - k                       always 7 to 23
+
+A covered pixel's intensity is ``min(65535, (Acc * R + 2^(S - 1)) >> S)``. A fully covered area of cells at
+255 gives 65535 or one below it.
+
+Pipeline and latency
+--------------------
+
+The strobe and the line number are captured at edge 0. The table lists what each register holds after each
+edge for the first read of a line.
+
+====  =========================================================================
+Edge  Register
+====  =========================================================================
+0     strobe and line number, at the east edge
+1     line setup: covered windows, vertical walkers, reciprocals
+2     covering window and horizontal edges of the pair
+3     source row and column, edge weights, bank addresses (the read slot)
+4     address registers beside the macros
+5     macro access
+6     read registers beside the data pins
+7     aligner output, in row order
+8     horizontal edge products
+9     horizontal row sums
+10    vertical edge products
+11    vertical sums, accumulated over the pair's reads
+12    normalizer product
+13    rounded pair in the output register, ``px_valid`` high
+====  =========================================================================
+
+The read slots of a line follow each other without gaps from edge 3. With ``s(k)`` the sum of the reads of
+pairs 0 to ``k``, pair ``k`` is registered in the output at edge ``12 + s(k)``. A line whose pairs all lie
+within the span therefore shows its first pair at edge 13 and a pair in every cycle after it, and a pair that
+needs ``n`` reads follows the previous pair after ``n`` cycles, with ``px_valid`` low in between. Pair 1279
+carries ``px_last``.
+
+A line is finished when its last pair has been registered in the output. A strobe captured before that ends
+the line: the pairs that would reach the output at the next edge or later are dropped, the line has no
+``px_last``, and the overrun count increments. A strobe with a line number of 1440 or more starts no line and
+ends none.
+
+Bank access
+-----------
+
+Rendering, link writes and debug reads meet on the banks. A read slot of a covered pair reads all eight
+banks. Any other slot, and every cycle in which no line is rendering, is free: it serves first a waiting
+debug read and otherwise the oldest word in the write FIFO. Rendering therefore never waits for a write or a
+debug read. The order of a link write and a rendered read of the same cell within one frame is free.
+
+Descriptor commit
+-----------------
+
+The host writes the pending descriptors over AXI4-Lite and then writes COMMIT. From that write until the set
+is applied, the pending set is frozen: descriptor writes are refused with SLVERR and change nothing. A shared
+sequential divider in the core domain derives ``R`` and ``S`` of all eight windows from the frozen set in at
+most 400 ``clk_core`` cycles. The frozen set and its reciprocals become active at the first line-0 strobe
+captured after the divider has finished, and that line is rendered with them. The commit is then complete.
+
+Clocks
+------
+
+=============  ===========  ==================================================================
+Clock          Period       Source
+=============  ===========  ==================================================================
+``clk_core``   8.696 ns     chip clock generator, half the 230 MHz panel pixel clock
+``clk_axi``    17.392 ns    ``clk_core`` divided by two outside the block, rising with every
+                            second ``clk_core`` rising edge
+``clk_wr``     10 ns        acquisition block, asynchronous to the other two
+=============  ===========  ==================================================================
+
+``clk_axi`` is timed as a clock related to ``clk_core``. The ports ``clk_core`` and ``clk_axi`` may arrive
+with up to 0.30 ns of skew in either direction, which the constraints add to the uncertainty between the two
+clocks. Signals between them are levels, held for at least two ``clk_core`` cycles, and each side detects
+their changes with its own registers. Signals between ``clk_wr`` and ``clk_core`` cross through two-flop
+synchronizers: the Gray-coded FIFO pointers and the reset handshake.
+
+Resets
+------
+
+Each domain has an active-low reset port (``rst_core_n``, ``rst_axi_n``, ``rst_wr_n``). Each is synchronized
+into its own domain by a two-flop synchronizer, and the synchronized reset clears the domain's registers
+synchronously, in assertion as in release. No register is cleared asynchronously, so that no clear can break
+the setup of a macro or of a register in a running domain. The clocks must run during reset.
+
+The minimum length of every reset is 300 ns with all three clocks running (35 ``clk_core``, 18 ``clk_axi``,
+30 ``clk_wr`` cycles). The longest sequence that a reset must complete is the FIFO handshake below, about five
+``clk_wr`` and three ``clk_core`` cycles (76 ns), so the minimum leaves a margin of about four.
+
+The write FIFO is cleared by a handshake, because either side's reset must empty it while the other side
+runs. The core side stops reading and clears its read pointer while the core is in reset or while it sees,
+through a synchronizer, that ``rst_wr_n`` is low. It reports that it has stopped to the write side through a
+synchronizer. The write side holds ``wr_ready`` low while the write domain is in reset, while it sees
+``rst_core_n`` low through a synchronizer, or while the core side reports a stop. It clears its write pointer
+only while the core side reports a stop. A pointer therefore never changes while the other side can act on
+it.
+
+What each reset does alone:
+
+==============  ===========================================================================================
+Reset           Effect
+==============  ===========================================================================================
+``rst_core_n``  Core registers cleared: active descriptors (all windows disabled), walkers, pipeline
+                (``px_valid`` low), overrun count, divider. The FIFO words not yet written are discarded.
+                The AXI slave holds ``awready``, ``wready`` and ``arready`` low while the core is in reset,
+                cancels a pending commit (STATUS shows it) and answers an accepted debug read with SLVERR.
+                The database contents and the pending descriptors are kept.
+``rst_axi_n``   AXI slave, pending descriptors, debug address and commit state cleared. The core drops a
+                pending commit and keeps rendering with the active set.
+``rst_wr_n``    ``wr_ready`` low, and the FIFO words not yet written are discarded. The core keeps
+                rendering, and words already in the banks are kept.
+==============  ===========================================================================================
+
+Modes
+-----
+
+In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1 and all three clock ports run at
+25 MHz (40 ns). ``scan_mode`` bypasses the reset synchronizers, so that the reset ports control the clears
+directly, and holds the test enables of the clock gates high. There are eight scan chains, stitched by
+placement: six on ``clk_core``, one on ``clk_axi`` and one on ``clk_wr``. No chain mixes clocks or ends on a
+synchronizer's first stage.
+
+Units
+-----
+
+=========================  ===============  ==================================================================
+Module                     Domain           Function
+=========================  ===============  ==================================================================
+``rescaler``               all              top level: reset synchronizers, units, scan ports
+``axi_regfile``            ``clk_axi``      AXI4-Lite slave, pending descriptors, commit, status, debug read
+``descriptor_commit``      ``clk_core``     commit handshake, active descriptors and reciprocals
+``reciprocal_divider``     ``clk_core``     shared sequential divider for ``R`` and ``S``
+``step_generator``         ``clk_core``     line control, walkers, covering window, read slots, bank addresses
+``write_port``             both             asynchronous write FIFO with its reset handshake
+``database``               ``clk_core``     bank arbitration, address and read registers, eight banks
+``sram_bank``              ``clk_core``     wrapper of one RM_IHPSG13_1P_512x64_c2_bm_bist
+``window_aligner``         ``clk_core``     bank select, column shift and row rotate
+``horizontal_accumulator`` ``clk_core``     sixteen edge multipliers and row sums
+``vertical_accumulator``   ``clk_core``     vertical edge products, sums and the pair accumulators
+``normalizer``             ``clk_core``     reciprocal product, rounding and saturation
+``output_stage``           ``clk_core``     pixel pairs, ``px_last``, overrun count
+``clock_gate``             any              wrapper of sg13g2_slgcp_1
+``cdc_sync``               any              two-flop synchronizer
+``reset_sync``             any              reset synchronizer with the scan bypass
+=========================  ===============  ==================================================================
+
+The render pipeline runs on a gated ``clk_core`` that is enabled while a line is rendering, while any
+pipeline stage holds a read, and during reset. The pending descriptors of each window run on a clock gated by
+writes to that window.

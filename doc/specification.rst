@@ -144,8 +144,9 @@ Each window has a reciprocal ``R`` (16 bits) and a shift ``S`` derived from its 
     R = Q >> k                       always 2^15 to 2^16 - 1
     S = 23 - k                       always 7 to 23
 
-A covered pixel's intensity is ``min(65535, (Acc * R + 2^(S - 1)) >> S)``. A fully covered area of cells at
-255 gives 65535 or one below it.
+A covered pixel's intensity is ``min(65535, (Acc * R + 2^(S - 1)) >> S)``. The truncations of ``H`` and
+``V`` lose up to 1/256 of a count per row and per read, so an area of cells at 255 gives slightly less than
+65535 when its footprint is small (65295 for a footprint of 1/15 by 1/15 cell).
 
 Pipeline and latency
 --------------------

@@ -1,0 +1,99 @@
+module vertical_accumulator
+  import rescaler_pkg::*;
+#(
+  parameter int SPAN = 3
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     flush,
+  input  logic                     in_valid,
+  input  logic [1:0][SPAN:0][17:0] row_sums,
+  input  logic                     in_covered,
+  input  logic                     in_first,
+  input  logic                     in_last,
+  input  logic                     in_pair_last,
+  input  logic [2:0]               rows,
+  input  logic [16:0]              top_weight,
+  input  logic [16:0]              bottom_weight,
+  input  window_recip_t            in_recip,
+  output logic                     busy,
+  output logic                     valid,
+  output logic [1:0][23:0]         accumulated,
+  output logic                     covered,
+  output logic                     last,
+  output logic                     pair_last,
+  output window_recip_t            recip
+);
+
+  logic                product_valid_q;
+  logic                product_first_q;
+  logic                product_covered_q;
+  logic                product_last_q;
+  logic                product_pair_last_q;
+  window_recip_t       product_recip_q;
+  logic [1:0][34:0]    top_product_q;
+  logic [1:0][34:0]    bottom_product_q;
+  logic [1:0][18:0]    middle_sum_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid_q <= 1'b0;
+      valid <= 1'b0;
+    end else if (flush) begin
+      product_valid_q <= 1'b0;
+      valid <= 1'b0;
+    end else begin
+      product_valid_q <= in_valid;
+      valid <= product_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first_q <= in_first;
+    product_covered_q <= in_covered;
+    product_last_q <= in_last;
+    product_pair_last_q <= in_pair_last;
+    product_recip_q <= in_recip;
+    covered <= product_covered_q;
+    last <= product_last_q;
+    pair_last <= product_pair_last_q;
+    recip <= product_recip_q;
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : pixel
+    logic [17:0] bottom_row;
+    logic [18:0] middle_sum;
+    logic [35:0] vertical_sum;
+
+    // edge products and middle rows, edge 10
+    always_comb begin
+      bottom_row = 18'd0;
+      middle_sum = 19'd0;
+      for (int m = 1; m <= SPAN; m++) begin
+        if (rows == 3'(m + 1)) begin
+          bottom_row = row_sums[p][m];
+        end
+        if (m < SPAN && rows > 3'(m + 1)) begin
+          middle_sum = middle_sum + 19'(row_sums[p][m]);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      top_product_q[p] <= row_sums[p][0] * top_weight;
+      bottom_product_q[p] <= bottom_row * bottom_weight;
+      middle_sum_q[p] <= middle_sum;
+    end
+
+    // vertical sum and pair accumulator, edge 11
+    assign vertical_sum = 36'(top_product_q[p]) + 36'(bottom_product_q[p]) + {1'b0, middle_sum_q[p], 16'd0};
+
+    // no enable: the reads of a pair come in consecutive slots, and the first one restarts the sum
+    always_ff @(posedge clk) begin
+      accumulated[p] <= (product_first_q ? 24'd0 : accumulated[p]) + 24'(vertical_sum >> 16);
+    end
+  end
+
+  assign busy = product_valid_q || valid;
+
+endmodule

@@ -146,7 +146,7 @@ Each window has a reciprocal ``R`` (16 bits) and a shift ``S`` derived from its 
 
 A covered pixel's intensity is ``min(65535, (Acc * R + 2^(S - 1)) >> S)``. The truncations of ``H`` and
 ``V`` lose up to 1/256 of a count per row and per read, so an area of cells at 255 gives slightly less than
-65535 when its footprint is small (65295 for a footprint of 1/15 by 1/15 cell).
+65535 when its footprint is small (65293 for steps of 0x1067 by 0x1067 inside one cell).
 
 Pipeline and latency
 --------------------

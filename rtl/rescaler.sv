@@ -1,7 +1,7 @@
 module rescaler
   import rescaler_pkg::*;
 #(
-  parameter int SPAN = 3
+  parameter int SPAN = 2
 ) (
   input  logic        clk_core,
   input  logic        clk_axi,
@@ -253,8 +253,6 @@ module rescaler
     .flush               (line_start),
     .slot_valid          (slot_valid),
     .slot                (slot),
-    .even_column_address (bank_addr[0][3:0]),
-    .odd_column_address  (bank_addr[1][3:0]),
     .read_data           (read_data),
     .busy                (aligner_busy),
     .valid               (aligned_valid),

@@ -32,7 +32,7 @@ package rescaler_pkg;
     logic                  last;
     logic                  pair_last;
     logic [1:0]            row_phase;
-    logic [2:0]            col_shift;
+    logic [3:0]            col_shift;
     logic [3:0]            row_valid;
     logic [7:0]            col_valid;
     logic [1:0][2:0]       px_offset;

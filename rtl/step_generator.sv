@@ -405,7 +405,7 @@ module step_generator
     slot.last <= read_last;
     slot.pair_last <= pair_final_q;
     slot.row_phase <= read_row[1:0];
-    slot.col_shift <= read_column[2:0];
+    slot.col_shift <= read_column[3:0];
     for (int i = 0; i < 4; i++) begin
       slot.row_valid[i] <= read_row < 16'(128 - i);
     end

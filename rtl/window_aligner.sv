@@ -8,8 +8,6 @@ module window_aligner
   input  logic                    flush,
   input  logic                    slot_valid,
   input  read_slot_t              slot,
-  input  logic [3:0]              even_column_address,
-  input  logic [3:0]              odd_column_address,
   input  logic [BANKS-1:0][63:0]  read_data,
   output logic                    busy,
   output logic                    valid,
@@ -50,7 +48,6 @@ module window_aligner
     window_recip_t    recip;
   } carried_t;
 
-  logic             odd_word_first;
   placement_t       placement;
   carried_t         carried;
   logic [2:0]       stage_valid_q;
@@ -61,12 +58,8 @@ module window_aligner
   logic [3:0][7:0][7:0] phase_cells;
   logic [SPAN:0][7:0][7:0] aligned;
 
-  // the slot holds c0[2:0] only; c0[3] is recovered from the phase 0 bank addresses, whose column word halves
-  // differ exactly when c0 >> 3 is odd
-  assign odd_word_first = even_column_address != odd_column_address;
-
   assign placement.row_phase = slot.row_phase;
-  assign placement.column = {odd_word_first, slot.col_shift};
+  assign placement.column = slot.col_shift;
   // a slot that reads no bank aligns zeros
   assign placement.row_valid = slot.read ? slot.row_valid : 4'd0;
   assign placement.col_valid = slot.col_valid;

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, and later by a second reading
+of the plan against the requirements. Each finding below is a concrete failing case. The table gives the
+fix that the specification now carries and the testbench run or flow run that covers it. Testbench runs
+are named by their plusargs.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``rst_core_n`` alone while the link streams: the FIFO read side is in reset while the write side
+       still accepts words, which are lost. ``rst_wr_n`` alone with the FIFO at pointer 5: the write pointer
+       jumps to 0 while the read side runs, reads 11 stale entries and writes them into the banks.
+     - high
+     - The FIFO is emptied by a handshake: the core side stops and clears its pointer first, and the write
+       side clears its pointer only while the core reports a stop. ``wr_ready`` stays low until both sides
+       are out of reset. The words held are discarded.
+     - ``test=reset_each``, ``test=reset_link_sweep``
+   * - 2
+     - ``rst_core_n`` low with ``rst_axi_n`` high: a commit or debug read is answered OKAY while the logic
+       behind it is in reset.
+     - high
+     - The AXI slave holds ``awready``, ``wready`` and ``arready`` low while the core is in reset.
+     - ``test=reset_all_minimum``, ``test=reset_each``
+   * - 3
+     - Steps 2.0 by 2.0 are committed, then step x 4.0 is written before line 0: the active set takes the
+       new step with the old reciprocal and saturates.
+     - medium
+     - A commit freezes the pending set: descriptor writes are refused with SLVERR until the set is applied
+       at line 0.
+     - ``test=commit``
+   * - 4
+     - Origin 0.5 and steps of 4.0: the first pair needs several reads and leaves after 14 cycles, and the
+       line cannot keep 1280 pairs.
+     - high
+     - The 14-cycle bound and the 1280 pairs hold within the span. Beyond it a pair takes one cycle per read,
+       a strobe before the end of a line ends it without ``px_last`` and counts an overrun, and the latency
+       formula is stated.
+     - ``test=downscale``
+   * - 5
+     - ``rst_axi_n`` falls just before the core edge that copies the frozen set, so the active set mixes old
+       and reset bits. ``rst_core_n`` clears a macro's address register near its clock edge during a write.
+     - medium
+     - Every register is cleared synchronously by its own domain's synchronized reset. The core drops a
+       commit whose request falls before it is applied.
+     - ``test=reset_commit_sweep``, ``test=reset_link_sweep``
+   * - 6
+     - Window 1 covers pairs 50 to 249 and window 0 wins pairs 100 to 109: one shared walker restarts window 1
+       at the wrong column. A window whose left end is hidden starts at its origin.
+     - high
+     - Every window has its own horizontal walker, which advances over its whole display range whether
+       visible or not.
+     - ``test=windows``
+   * - 7
+     - Step 0.25 with every cell at 100: both edges of a pixel fall in one cell, which is weighted twice. At
+       step 1.0 with an integer origin the weight 1.0 is held as 0 in a 16-bit fraction.
+     - high
+     - A pixel whose edges fall in one cell gives it the weight ``b - a`` once. Weights are 17 bits and
+       represent 1.0 exactly.
+     - ``test=windows``
+   * - 8
+     - Strobes continue through vertical blanking and every strobed line renders, so writes get only the idle
+       cycles between lines.
+     - medium
+     - A strobe with ``ls_line`` of 1440 or more starts no line. Writes and debug reads take every slot that
+       reads no bank.
+     - ``test=blanking_load``
+   * - 9
+     - The farthest read register is about 1,500 um of wire from the row rotate, not 1,000 um.
+     - low
+     - The floorplan and the aligner cycle's budget use 1,500 um.
+     - Placed timing of the aligner cycle, in the trial netlist run record
+   * - 10
+     - Synchronous clears use a reset that asserts asynchronously: ``rst_core_n`` falling 50 ps before an edge
+       reaches the D inputs of the macro address and enable registers inside their setup window, and the
+       macro writes to a wrong address.
+     - high
+     - Reset assertion is synchronized as well as release, and no register has an asynchronous clear.
+     - ``test=reset_all_minimum`` (assertion 50 ps before an edge), ``test=reset_link_sweep``; the crossings
+       check of the sign-off run
+   * - 11
+     - Each FIFO side is reset asynchronously by the other domain's reset while its own domain runs: the head
+       changes under the bank registers, or ``wr_ready`` falls inside the acquisition block's setup window.
+     - high
+     - Each reset reaches the other domain only through a synchronizer, the FIFO is emptied by the handshake
+       of finding 1, and ``wr_ready`` is a register of the write domain.
+     - ``test=reset_link_sweep``, ``test=reset_each``
+   * - 12
+     - No skew is budgeted between the ``clk_core`` and ``clk_axi`` ports, although paths between them are
+       timed as synchronous: 200 ps of slot skew fails hold on a path repaired to zero slack.
+     - high
+     - The ports may differ by up to 0.30 ns either way. The constraints add that to the uncertainty between
+       the two clocks, and the integration notes hand it to the chip.
+     - Timing of the placed design with the inter-clock uncertainty, in the trial netlist run record
+   * - 13
+     - A core reset alone leaves an accepted debug read without a response, and a pending commit is lost
+       on one side only.
+     - high
+     - An accepted debug read that the core cannot answer is completed with SLVERR. A core reset cancels a
+       pending commit on both sides and STATUS reports it.
+     - ``test=reset_each``, ``test=reset_commit_sweep``

@@ -154,7 +154,6 @@ module rescaler_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // model state beside the ports
 
   // commit, as the slave should show it
@@ -219,7 +218,6 @@ module rescaler_tb;
   int          alt_count [WORDS];
   longint      link_seq;
 
-  // ---------------------------------------------------------------------------------------------
   // database bookkeeping
 
   function automatic void add_alt(int address, logic [63:0] value, longint seq);
@@ -241,13 +239,6 @@ module rescaler_tb;
     foreach (flight_addr[i])
       if (flight_addr[i] == address && value === flight_prior[i]) return 1'b1;
     return 1'b0;
-  endfunction
-
-  function automatic bit word_certain(int address);
-    if (alt_count[address] != 0) return 1'b0;
-    foreach (flight_addr[i])
-      if (flight_addr[i] == address) return 1'b0;
-    return 1'b1;
   endfunction
 
   function automatic bit link_lossy();
@@ -315,14 +306,17 @@ module rescaler_tb;
   always @(negedge rst_wr_n) if (checking) link_reset_loss();
   always @(negedge rst_core_n) if (checking) link_reset_loss();
 
-  // ---------------------------------------------------------------------------------------------
   // commit bookkeeping
 
-  function automatic void commit_set(bit pending, bit cancelled);
-    if (pending != commit_pending || cancelled != commit_cancelled) begin
+  // a change made by the core reaches the registers through the crossing, one made by the slave at once
+  function automatic void commit_set(bit pending, bit cancelled, bit from_core);
+    if (from_core && (pending != commit_pending || cancelled != commit_cancelled)) begin
       commit_prev_pending = commit_pending;
       commit_prev_cancelled = commit_cancelled;
       commit_change_edge = core_edge;
+    end else if (!from_core) begin
+      commit_prev_pending = pending;
+      commit_prev_cancelled = cancelled;
     end
     commit_pending = pending;
     commit_cancelled = cancelled;
@@ -333,7 +327,7 @@ module rescaler_tb;
   endfunction
 
   function automatic void start_commit(longint b_edge);
-    commit_set(1'b1, 1'b0);
+    commit_set(1'b1, 1'b0, 1'b0);
     commit_b_edge = b_edge;
     for (int w = 0; w < WINDOWS; w++) begin
       frozen[w] = model.pending[w];
@@ -343,7 +337,7 @@ module rescaler_tb;
 
   function automatic void apply_commit();
     model.apply(frozen);
-    commit_set(1'b0, 1'b0);
+    commit_set(1'b0, 1'b0, 1'b1);
   endfunction
 
   function automatic void set_overrun(int value);
@@ -356,21 +350,22 @@ module rescaler_tb;
     if (checking) begin
       model.reset_pending();
       dbg_addr = 0;
-      dbg_hi_known = 1'b0;
-      commit_set(1'b0, 1'b0);
+      dbg_hi_known = 1'b1;
+      dbg_hi_options.delete();
+      dbg_hi_options.push_back(32'd0);
+      commit_set(1'b0, 1'b0, 1'b0);
       axi_reset_edge = core_edge;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // core monitor: reset, strobes and every pixel pair against the model
+  // core monitor of resets, strobes and every pixel pair
 
   function automatic void core_reset_begin();
     line_on = 1'b0;
     cand_count = 0;
     model.disable_active();
     set_overrun(0);
-    if (commit_pending) commit_set(1'b0, 1'b1);
+    if (commit_pending) commit_set(1'b0, 1'b1, 1'b1);
     core_reset_edge = core_edge;
     core_reset_count++;
   endfunction
@@ -386,7 +381,8 @@ module rescaler_tb;
   endfunction
 
   function automatic void resolve(int keep);
-    note($sformatf("line 0 rendered with the %s set", cand_new[keep] ? "committed" : "previous"));
+    if (cand_new[keep]) note("line 0 rendered with the committed set");
+    else note("line 0 rendered with the previous set");
     if (cand_new[keep]) apply_commit();
     cand_live[1 - keep] = 1'b0;
     cand_count = 1;
@@ -561,7 +557,6 @@ module rescaler_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // write link monitor
 
   int  wr_low_edges;
@@ -594,8 +589,7 @@ module rescaler_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // AXI monitor: reset behaviour and the handshake rules of the slave
+  // AXI monitor of resets and handshakes
 
   int axi_low_edges;
   int axi_core_edges;
@@ -637,7 +631,7 @@ module rescaler_tb;
             (s_axi_rvalid !== 1'b1 || s_axi_rresp !== prev_rresp || s_axi_rdata !== prev_rdata))
           fail("read response dropped or changed before rready");
       end
-      // inputs seen here were present at this edge; outputs hold for the next one
+      // inputs seen here were present at this edge, outputs hold for the next one
       prev_awready = s_axi_awready;
       prev_wready = s_axi_wready;
       prev_arready = s_axi_arready;
@@ -653,7 +647,6 @@ module rescaler_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // AXI4-Lite master
 
   real    axi_drive_time;
@@ -835,13 +828,6 @@ module rescaler_tb;
     rq_busy = 1'b0;
   endtask
 
-  task automatic axi_write(input int address, input logic [31:0] data, input logic [3:0] strb,
-                           output logic [1:0] resp, output bit done, input int order = -1);
-    write_request(address, data, strb, order, 1'b0);
-    resp = wq_resp;
-    done = wq_done;
-  endtask
-
   task automatic axi_read(input int address, output logic [31:0] data, output logic [1:0] resp,
                           output bit done);
     read_request(address, 1'b0);
@@ -850,7 +836,6 @@ module rescaler_tb;
     done = rq_done;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // registers against the model
 
   function automatic void write_effect(int address, logic [31:0] data, logic [3:0] strb, logic [1:0] resp);
@@ -958,7 +943,7 @@ module rescaler_tb;
     else reg_read(address, data);
   endtask
 
-  // a read of DBG_DATA_LO; must_fail when a core reset surely comes before the word
+  // read of DBG_DATA_LO, with must_fail when a core reset surely comes before the word
   task automatic dbg_read(output logic [63:0] value, output logic [1:0] resp, input bit must_fail = 1'b0);
     logic [31:0] data;
     bit done, reset_near, ok;
@@ -1019,7 +1004,6 @@ module rescaler_tb;
     value[63:32] = high;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // write link driver
 
   int          link_q_addr [$];
@@ -1086,7 +1070,6 @@ module rescaler_tb;
     while (flight_addr.size() != 0) @(negedge clk_core);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // line strobes, driven at the falling edge before their capture edge
 
   longint strobe_q_edge [$];
@@ -1112,7 +1095,7 @@ module rescaler_tb;
     end
   end
 
-  // strobe captured at core edge `edge`
+  // strobe captured at core edge target_edge
   task automatic strobe_at(longint target_edge, int line);
     int i;
     i = 0;
@@ -1166,7 +1149,6 @@ module rescaler_tb;
     return sum;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   longint axi_release_edge;
@@ -1215,12 +1197,12 @@ module rescaler_tb;
     @(negedge clk_core);
   endtask
 
-  // called at a core release: strobe at the first edge out of reset
+  // strobe at the first edge out of reset, called at a core release
   task automatic release_strobe(int line);
     strobe_at(core_edge + 3, line);
   endtask
 
-  // called at an AXI release: a write and a read present from the first cycle out of reset
+  // a write and a read present from the first cycle out of reset, called at an AXI release
   task automatic access_after_axi_release(int address, logic [31:0] data);
     logic [31:0] value, earlier;
     logic [1:0] resp;
@@ -1267,11 +1249,11 @@ module rescaler_tb;
     reg_check(STATUS);
     reg_check(OVERRUN);
     reg_check(DBG_ADDR);
+    reg_check(DBG_DATA_HI);
     for (int w = 0; w < WINDOWS; w++)
       for (int offset = 0; offset < 'h20; offset += 4) reg_check(WIN_BASE + 'h20 * w + offset);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // descriptors
 
   function automatic window_t window(bit en, int x, int w, int y, int h, longint ox, longint oy,
@@ -1313,7 +1295,6 @@ module rescaler_tb;
     return rescaler_model::window_reset();
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // database load and the closing comparison through the memory map
 
   function automatic logic [63:0] random_word();
@@ -1361,7 +1342,6 @@ module rescaler_tb;
     axi_backpressure = saved;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // runs
 
   // link words into rows 96 to 127, which no window of the reset runs reads
@@ -1378,7 +1358,7 @@ module rescaler_tb;
     for (int w = 0; w < WINDOWS; w++) set[w] = off();
   endfunction
 
-  // 1: sustained lines within the span
+  // workload of sustained lines within the span
 
   task automatic run_workload();
     window_t set [WINDOWS];
@@ -1400,11 +1380,15 @@ module rescaler_tb;
     $display("FIGURE pixels_per_cycle %0.4f", fig_cycles > 0 ? real'(fig_pixels) / real'(fig_cycles) : 0.0);
   endtask
 
-  // 2: coverage, upscale, exact boundaries and the edges of the database
+  // coverage, upscale, exact boundaries and the edges of the database
 
   task automatic run_windows();
     window_t set [WINDOWS];
     longint span_step;
+    longint frame_edge;
+    longint steps_x [WINDOWS];
+    longint steps_y [WINDOWS];
+    int period;
     span_step = longint'(model.span) << 16;
 
     note("nested and overlapping windows, hidden left ends, step 1.0 at integer origins");
@@ -1444,9 +1428,55 @@ module rescaler_tb;
     write_set(set);
     commit();
     lines(0, 4, 1295);
+
+    note("each window with its own footprint area, reciprocal shifts from 7 to 23");
+    steps_x = '{'h0_1000, 'h0_4000, 'h0_8000, 'h1_8000, 'h3_0000, 'h5_8000, 'hF_FFFF, 'h2_8000};
+    steps_y = '{'h0_1000, 'h0_1000, 'h0_C000, 'h1_0000, 'h3_0000, 'h4_4000, 'hF_FFFF, 'h1_B333};
+    for (int rotation = 0; rotation < 8; rotation += 3) begin
+      for (int i = 0; i < WINDOWS; i++)
+        set[(i + rotation) % WINDOWS] = window(1, 160 * i, steps_x[i] > 'h3_0000 ? 8 : 160, 0, 1440,
+                                               'h1_0000 * (7 * i + rotation) + 'h1234 * i,
+                                               'h1_0000 * (3 * i + rotation) + 'h0567 * i, steps_x[i], steps_y[i]);
+      write_set(set);
+      commit();
+      period = 12 + set_slots(set, 0) + 3;
+      if (12 + set_slots(set, 1) + 3 > period) period = 12 + set_slots(set, 1) + 3;
+      lines(0, 2, period);
+    end
+
+    // pairs 0 to 3 show in every line strobed 16 cycles apart
+    note("whole frames to line 1439: first and last lines of every window, sums beyond 11 bits, walkers beyond 2^31");
+    for (int layout = 0; layout < 2; layout++) begin
+      int low, high, full;
+      low = layout == 0 ? 0 : 4;
+      high = layout == 0 ? 4 : 0;
+      full = layout == 0 ? 10 : 3;
+      set[low] = window(1, 0, 1, layout ? 131 : 100, layout ? 700 : 200, 'h2_0000, 'h1_4000, 'h0_8000, 'h0_1000);
+      set[low + 1] = window(1, 1, 1, layout ? 640 : 300, layout ? 511 : 129, 'h6_8000, 'h0_2000, 'h1_0000, 'h0_1400);
+      set[low + 2] = window(1, 2, 1, layout ? 1023 : 5, layout ? 300 : 1000, 'h9_0000, 'h3_0000, 'h0_C000, 'h0_1000);
+      set[low + 3] = window(1, 3, 1, layout ? 1 : 1000, layout ? 1300 : 2047, 'hC_4000, 'h0_0000, 'h0_4000, 'h0_1200);
+      set[high] = window(1, 1276, 2047, 0, 1440, 'h3_0000, 'h2_0000, 'h0_8000, 'h0_0800);
+      set[high + 1] = window(1, 1272, 4, 1400, 2047, 'h10_0000, 'h8_0000, 'h0_8000, 'h0_8000);
+      set[high + 2] = window(1, 4, 1262, 0, 1440, 'h0_0000, 'h5_0000, 'h1_0000, 'h0_0100);
+      set[high + 3] = window(1, 4, 1276, 0, 1440, 'h0_0000, 'h0_0000, 'hF_FFFF, 'hF_FFFF);
+      write_set(set);
+      commit();
+      wait_commit_ready();
+      frame_edge = core_edge + 4;
+      for (int line = 0; line < LINES - full; line++) strobe_at(frame_edge + 16 * line, line);
+      frame_edge += 16 * (LINES - full);
+      for (int line = LINES - full; line < LINES; line++) begin
+        strobe_at(frame_edge, line);
+        frame_edge += 12 + set_slots(set, line) + 3;
+      end
+      strobe_at(frame_edge, 1440);
+      strobe_at(frame_edge + 1, 2047);
+      wait_line_done();
+      reg_check(OVERRUN);
+    end
   endtask
 
-  // 3: downscale beyond the span, read gaps, truncated lines and blanking strobes
+  // downscale beyond the span, read gaps, truncated lines and blanking strobes
 
   task automatic run_downscale();
     window_t set [WINDOWS];
@@ -1500,7 +1530,7 @@ module rescaler_tb;
     reg_check(OVERRUN);
   endtask
 
-  // 4: the commit handshake
+  // commit handshake
 
   task automatic run_commit();
     window_t a [WINDOWS], b [WINDOWS];
@@ -1564,7 +1594,7 @@ module rescaler_tb;
     check_registers();
   endtask
 
-  // 5: the whole database written in blanking, and the FIFO against a covered line
+  // whole database written in blanking, and the FIFO against a covered line
 
   task automatic run_blanking_load();
     window_t set [WINDOWS];
@@ -1631,7 +1661,7 @@ module rescaler_tb;
     link_wait_landed();
   endtask
 
-  // 6: the AXI4-Lite slave and the debug port
+  // AXI4-Lite slave and debug port
 
   task automatic run_axi();
     logic [31:0] value, old_value, new_value;
@@ -1788,7 +1818,7 @@ module rescaler_tb;
     join
   endtask
 
-  // 7: each reset alone in mid-traffic
+  // each reset alone in mid-traffic
 
   task automatic run_reset_each();
     window_t a [WINDOWS], b [WINDOWS], c [WINDOWS];
@@ -1893,7 +1923,7 @@ module rescaler_tb;
     lines(0, 2, 1295);
   endtask
 
-  // 8: all resets together and each alone at exactly the minimum, late in a cycle, accesses right after
+  // resets at exactly the minimum length, late in a cycle, with accesses right after
 
   task automatic run_reset_all_minimum();
     window_t a [WINDOWS], b [WINDOWS];
@@ -1935,22 +1965,35 @@ module rescaler_tb;
     wait_line_done();
 
     for (int kind = 0; kind < 3; kind++) begin
-      note($sformatf("%s alone for 300 ns, then an access in the first cycle",
-                     kind == 0 ? "rst_core_n" : kind == 1 ? "rst_axi_n" : "rst_wr_n"));
+      if (kind == 0) note("rst_core_n alone for 300 ns in mid-traffic, then an access in the first cycle");
+      if (kind == 1) note("rst_axi_n alone for 300 ns in mid-traffic, then an access in the first cycle");
+      if (kind == 2) note("rst_wr_n alone for 300 ns in mid-traffic, then an access in the first cycle");
       write_set(a);
       commit();
       lines(0, 1, 1295);
       stream_words(60);
       target_edge = core_edge + 4;
       strobe_at(target_edge, 1);
-      wait_edge(target_edge + 300);
-      #1.9;
-      reset_ports(kind == 0, kind == 1, kind == 2, 300.0);
-      if (kind == 0) begin
-        release_strobe(0);
-        reg_write(WIN_BASE + 'h20 * 7 + WIN_ORIGY, $urandom);
-      end
-      if (kind == 1) access_after_axi_release(WIN_BASE + 'h20 * 2 + WIN_XRANGE, $urandom);
+      stop = 1'b0;
+      fork
+        while (!stop) reg_check(WIN_BASE + 'h20 * $urandom_range(0, 7) + 4 * $urandom_range(0, 6));
+        begin
+          wait_edge(target_edge + 300);
+          #1.9;
+          reset_assert(kind == 0, kind == 1, kind == 2);
+          stop = 1'b1;
+          #300.0;
+          reset_release(kind == 0, kind == 1, kind == 2);
+          if (kind == 0) begin
+            release_strobe(0);
+            fork
+              reg_write(WIN_BASE + 'h20 * 7 + WIN_ORIGY, $urandom);
+              reg_check(WIN_BASE + 'h20 * 4 + WIN_ORIGX);
+            join
+          end
+          if (kind == 1) access_after_axi_release(WIN_BASE + 'h20 * 2 + WIN_XRANGE, $urandom);
+        end
+      join
       wait_reset_done();
       link_wait_idle();
       resolve_uncertain();
@@ -1988,7 +2031,7 @@ module rescaler_tb;
     lines(0, 2, 1295);
   endtask
 
-  // 9: random traffic from a random state, then resets at random times
+  // random traffic, then resets at random times
 
   bit traffic_stop;
   bit commit_in_flight;
@@ -2088,6 +2131,7 @@ module rescaler_tb;
     window_t set [WINDOWS];
     int kinds;
     real length;
+    string names;
     for (int round = 0; round < 4; round++) begin
       for (int w = 0; w < WINDOWS; w++) set[w] = random_window();
       write_set(set);
@@ -2106,8 +2150,11 @@ module rescaler_tb;
           kinds = $urandom_range(1, 7);
           length = 300.0 + $urandom_range(0, 400);
           #($urandom_range(0, 17392) / 1000.0);
-          note($sformatf("reset%s%s%s for %0.1f ns", kinds[0] ? " rst_core_n" : "", kinds[1] ? " rst_axi_n" : "",
-                         kinds[2] ? " rst_wr_n" : "", length));
+          names = "";
+          if (kinds[0]) names = {names, " rst_core_n"};
+          if (kinds[1]) names = {names, " rst_axi_n"};
+          if (kinds[2]) names = {names, " rst_wr_n"};
+          note($sformatf("reset%s for %0.1f ns", names, length));
           reset_ports(kinds[0], kinds[1], kinds[2], length);
           wait_core($urandom_range(20, 400));
           reset_soon = 1'b0;
@@ -2129,13 +2176,14 @@ module rescaler_tb;
     lines(0, 3, 1295);
   endtask
 
-  // 10: a reset swept over every phase of a word's transfer, crossing and bank write
+  // reset swept over every phase of a word's transfer, crossing and bank write
 
   task automatic run_reset_link_sweep();
     longint earlier;
     real delay;
     for (int kind = 0; kind < 2; kind++) begin
-      note($sformatf("%s swept from 0 to 240 ns after a transfer", kind == 0 ? "rst_wr_n" : "rst_core_n"));
+      if (kind == 0) note("rst_wr_n swept from 0 to 240 ns after a transfer");
+      else note("rst_core_n swept from 0 to 240 ns after a transfer");
       for (int step = 0; step < 100; step++) begin
         delay = 0.11 + 2.41 * step;
         link_wait_landed();
@@ -2154,7 +2202,7 @@ module rescaler_tb;
     end
   endtask
 
-  // 11: resets in each phase of a commit
+  // resets in each phase of a commit
 
   task automatic run_reset_commit_sweep();
     window_t a [WINDOWS];
@@ -2180,7 +2228,7 @@ module rescaler_tb;
       wait_reset_done();
       reg_check(STATUS);
       reg_check(COMMIT);
-      // a cancelled commit never applies: line 0 renders the cleared set
+      // a cancelled commit never applies, so line 0 renders the cleared set
       wait_commit_ready();
       wait_edge(commit_b_edge + 412);
       strobe_at(core_edge + 2, 0);
@@ -2200,7 +2248,7 @@ module rescaler_tb;
       #(period_ns / 2.0 - 0.05);
       reset_ports(1'b1, 1'b0, 1'b0, 300.0);
       wait_reset_done();
-      // applied then reset, or cancelled: never pending
+      // applied then reset, or cancelled, and never pending
       axi_read(STATUS, status, resp, done);
       if (resp !== OKAY || status[0] !== 1'b0 || status[31:2] !== '0)
         fail($sformatf("STATUS %08x after a reset at the applying strobe", status));
@@ -2233,7 +2281,6 @@ module rescaler_tb;
     wait_line_done();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // main
 
   initial begin
@@ -2272,6 +2319,14 @@ module rescaler_tb;
     link_stalls = 0;
     link_transfers = 0;
     link_seq = 0;
+    link_last_time = 0.0;
+    link_last_edge = 0;
+    stream_next = 0;
+    traffic_stop = 1'b0;
+    commit_in_flight = 1'b0;
+    reset_soon = 1'b0;
+    axi_release_edge = -1000;
+    wr_ready_seen = 1'b0;
     words_kept = 0;
     words_lost = 0;
     for (int a = 0; a < WORDS; a++) alt_count[a] = 0;
@@ -2282,7 +2337,8 @@ module rescaler_tb;
     commit_change_edge = -1000;
     commit_b_edge = 0;
     dbg_addr = 0;
-    dbg_hi_known = 1'b0;
+    dbg_hi_known = 1'b1;
+    dbg_hi_options.push_back(32'd0);
     overrun = 0;
     overrun_prev = 0;
     overrun_change_edge = -1000;
@@ -2305,7 +2361,7 @@ module rescaler_tb;
     last_ar_edge = 0;
     last_r_edge = 0;
 
-    watchdog_ns = 30_000_000;
+    watchdog_ns = 5_000_000;
     fork
       begin
         #(watchdog_ns * 1.0);

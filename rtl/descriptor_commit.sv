@@ -4,8 +4,8 @@ module descriptor_commit import rescaler_pkg::*; (
   input  window_desc_t  [WINDOWS-1:0]   pend_desc,
   input  logic                          commit_req,
   output logic                          commit_ack,
-  input  logic                          line_start,
-  input  logic [10:0]                   line_num,
+  input  logic                          ls_strobe,
+  input  logic [10:0]                   ls_line,
   output window_desc_t  [WINDOWS-1:0]   act_desc,
   output window_recip_t [WINDOWS-1:0]   act_recip
 );
@@ -101,8 +101,9 @@ module descriptor_commit import rescaler_pkg::*; (
     end
   end
 
-  // applied at the first line-0 strobe once all eight are ready
-  assign apply = state_q == READY && commit_req && line_start && line_num == '0;
+  // applied at the edge that captures the first line-0 strobe once all eight are ready, so that the strobe's own
+  // line reads the new set from these registers at the next edge
+  assign apply = state_q == READY && commit_req && ls_strobe && ls_line == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,9 +117,8 @@ module descriptor_commit import rescaler_pkg::*; (
     end
   end
 
-  // the strobe's own line already sees the new set
-  assign act_desc = apply ? pend_desc : active_desc_q;
-  assign act_recip = apply ? next_recip_q : active_recip_q;
+  assign act_desc = active_desc_q;
+  assign act_recip = active_recip_q;
   assign commit_ack = ack_q;
 
 endmodule

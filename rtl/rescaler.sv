@@ -48,6 +48,7 @@ module rescaler
   logic core_rst_n;
   logic axi_rst_n;
   logic wr_rst_n;
+  logic core_in_reset_q;
 
   // control
   window_desc_t  [WINDOWS-1:0] pend_desc;
@@ -67,7 +68,6 @@ module rescaler
 
   // read slots
   logic                        line_start;
-  logic [10:0]                 line_num;
   logic                        step_busy;
   logic                        slot_valid;
   read_slot_t                  slot;
@@ -79,12 +79,11 @@ module rescaler
   logic                        render_clk;
   logic                        aligner_busy;
   logic                        aligned_valid;
-  logic [SPAN:0][7:0][7:0]     aligned_cells;
+  logic [1:0][SPAN:0][SPAN:0][7:0] aligned_cells;
   logic                        aligned_covered;
   logic                        aligned_first;
   logic                        aligned_last;
   logic                        aligned_pair_last;
-  logic [1:0][2:0]             aligned_px_offset;
   logic [1:0][2:0]             aligned_px_cols;
   logic [1:0][16:0]            aligned_px_first_weight;
   logic [1:0][16:0]            aligned_px_last_weight;
@@ -94,12 +93,13 @@ module rescaler
   window_recip_t               aligned_recip;
   logic                        horizontal_busy;
   logic                        horizontal_valid;
-  logic [1:0][SPAN:0][17:0]    row_sums;
+  logic [1:0][17:0]            top_sums;
+  logic [1:0][17:0]            bottom_sums;
+  logic [1:0][SPAN-1:1][17:0]  middle_sums;
   logic                        horizontal_covered;
   logic                        horizontal_first;
   logic                        horizontal_last;
   logic                        horizontal_pair_last;
-  logic [2:0]                  horizontal_rows;
   logic [16:0]                 horizontal_top_weight;
   logic [16:0]                 horizontal_bottom_weight;
   window_recip_t               horizontal_recip;
@@ -136,6 +136,12 @@ module rescaler
     .rst_sync_n (wr_rst_n)
   );
 
+  // the AXI side reads the core reset from a flop of its own, because the synchronized clear drives the
+  // whole core clear tree and would leave no time for the read data path
+  always_ff @(posedge clk_core) begin
+    core_in_reset_q <= !core_rst_n;
+  end
+
   assign scan_out = 8'd0;
 
   axi_regfile #(
@@ -163,7 +169,7 @@ module rescaler
     .pend_desc     (pend_desc),
     .commit_req    (commit_req),
     .commit_ack    (commit_ack),
-    .core_in_reset (!core_rst_n),
+    .core_in_reset (core_in_reset_q),
     .overrun_count (overrun_count),
     .dbg_req       (dbg_req),
     .dbg_addr      (dbg_addr),
@@ -178,8 +184,8 @@ module rescaler
     .pend_desc  (pend_desc),
     .commit_req (commit_req),
     .commit_ack (commit_ack),
-    .line_start (line_start),
-    .line_num   (line_num),
+    .ls_strobe  (ls_strobe),
+    .ls_line    (ls_line),
     .act_desc   (act_desc),
     .act_recip  (act_recip)
   );
@@ -209,7 +215,6 @@ module rescaler
     .act_desc   (act_desc),
     .act_recip  (act_recip),
     .line_start (line_start),
-    .line_num   (line_num),
     .busy       (step_busy),
     .slot_valid (slot_valid),
     .slot       (slot),
@@ -261,7 +266,6 @@ module rescaler
     .first               (aligned_first),
     .last                (aligned_last),
     .pair_last           (aligned_pair_last),
-    .px_offset           (aligned_px_offset),
     .px_cols             (aligned_px_cols),
     .px_first_weight     (aligned_px_first_weight),
     .px_last_weight      (aligned_px_last_weight),
@@ -283,7 +287,6 @@ module rescaler
     .in_first         (aligned_first),
     .in_last          (aligned_last),
     .in_pair_last     (aligned_pair_last),
-    .px_offset        (aligned_px_offset),
     .px_cols          (aligned_px_cols),
     .px_first_weight  (aligned_px_first_weight),
     .px_last_weight   (aligned_px_last_weight),
@@ -293,12 +296,13 @@ module rescaler
     .in_recip         (aligned_recip),
     .busy             (horizontal_busy),
     .valid            (horizontal_valid),
-    .row_sums         (row_sums),
+    .top_sums         (top_sums),
+    .bottom_sums      (bottom_sums),
+    .middle_sums      (middle_sums),
     .covered          (horizontal_covered),
     .first            (horizontal_first),
     .last             (horizontal_last),
     .pair_last        (horizontal_pair_last),
-    .rows             (horizontal_rows),
     .top_weight       (horizontal_top_weight),
     .bottom_weight    (horizontal_bottom_weight),
     .recip            (horizontal_recip)
@@ -311,12 +315,13 @@ module rescaler
     .rst_n         (core_rst_n),
     .flush         (line_start),
     .in_valid      (horizontal_valid),
-    .row_sums      (row_sums),
+    .top_sums      (top_sums),
+    .bottom_sums   (bottom_sums),
+    .middle_sums   (middle_sums),
     .in_covered    (horizontal_covered),
     .in_first      (horizontal_first),
     .in_last       (horizontal_last),
     .in_pair_last  (horizontal_pair_last),
-    .rows          (horizontal_rows),
     .top_weight    (horizontal_top_weight),
     .bottom_weight (horizontal_bottom_weight),
     .in_recip      (horizontal_recip),

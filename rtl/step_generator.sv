@@ -10,7 +10,6 @@ module step_generator
   input  window_desc_t  [WINDOWS-1:0]         act_desc,
   input  window_recip_t [WINDOWS-1:0]         act_recip,
   output logic                                line_start,
-  output logic [10:0]                         line_num,
   output logic                                busy,
   output logic                                slot_valid,
   output read_slot_t                          slot,
@@ -134,7 +133,6 @@ module step_generator
   end
 
   assign line_start = line_start_q;
-  assign line_num = line_num_q;
   assign busy = origin_valid_q || pair_valid_q || slot_valid;
 
   // window coverage, with pairs in order, so a display range opens at X and closes at X + W

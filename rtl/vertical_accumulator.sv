@@ -3,26 +3,27 @@ module vertical_accumulator
 #(
   parameter int SPAN = 3
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     flush,
-  input  logic                     in_valid,
-  input  logic [1:0][SPAN:0][17:0] row_sums,
-  input  logic                     in_covered,
-  input  logic                     in_first,
-  input  logic                     in_last,
-  input  logic                     in_pair_last,
-  input  logic [2:0]               rows,
-  input  logic [16:0]              top_weight,
-  input  logic [16:0]              bottom_weight,
-  input  window_recip_t            in_recip,
-  output logic                     busy,
-  output logic                     valid,
-  output logic [1:0][23:0]         accumulated,
-  output logic                     covered,
-  output logic                     last,
-  output logic                     pair_last,
-  output window_recip_t            recip
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       flush,
+  input  logic                       in_valid,
+  input  logic [1:0][17:0]           top_sums,
+  input  logic [1:0][17:0]           bottom_sums,
+  input  logic [1:0][SPAN-1:1][17:0] middle_sums,
+  input  logic                       in_covered,
+  input  logic                       in_first,
+  input  logic                       in_last,
+  input  logic                       in_pair_last,
+  input  logic [16:0]                top_weight,
+  input  logic [16:0]                bottom_weight,
+  input  window_recip_t              in_recip,
+  output logic                       busy,
+  output logic                       valid,
+  output logic [1:0][23:0]           accumulated,
+  output logic                       covered,
+  output logic                       last,
+  output logic                       pair_last,
+  output window_recip_t              recip
 );
 
   logic                product_valid_q;
@@ -61,27 +62,20 @@ module vertical_accumulator
   end
 
   for (genvar p = 0; p < 2; p++) begin : pixel
-    logic [17:0] bottom_row;
     logic [18:0] middle_sum;
     logic [35:0] vertical_sum;
 
     // edge products and middle rows, edge 10
     always_comb begin
-      bottom_row = 18'd0;
       middle_sum = 19'd0;
-      for (int m = 1; m <= SPAN; m++) begin
-        if (rows == 3'(m + 1)) begin
-          bottom_row = row_sums[p][m];
-        end
-        if (m < SPAN && rows > 3'(m + 1)) begin
-          middle_sum = middle_sum + 19'(row_sums[p][m]);
-        end
+      for (int m = 1; m < SPAN; m++) begin
+        middle_sum = middle_sum + 19'(middle_sums[p][m]);
       end
     end
 
     always_ff @(posedge clk) begin
-      top_product_q[p] <= row_sums[p][0] * top_weight;
-      bottom_product_q[p] <= bottom_row * bottom_weight;
+      top_product_q[p] <= top_sums[p] * top_weight;
+      bottom_product_q[p] <= bottom_sums[p] * bottom_weight;
       middle_sum_q[p] <= middle_sum;
     end
 

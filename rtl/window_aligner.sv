@@ -3,34 +3,33 @@ module window_aligner
 #(
   parameter int SPAN = 3
 ) (
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic                    flush,
-  input  logic                    slot_valid,
-  input  read_slot_t              slot,
-  input  logic [BANKS-1:0][63:0]  read_data,
-  output logic                    busy,
-  output logic                    valid,
-  output logic [SPAN:0][7:0][7:0] cells,
-  output logic                    covered,
-  output logic                    first,
-  output logic                    last,
-  output logic                    pair_last,
-  output logic [1:0][2:0]         px_offset,
-  output logic [1:0][2:0]         px_cols,
-  output logic [1:0][16:0]        px_first_weight,
-  output logic [1:0][16:0]        px_last_weight,
-  output logic [2:0]              rows,
-  output logic [16:0]             top_weight,
-  output logic [16:0]             bottom_weight,
-  output window_recip_t           recip
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            flush,
+  input  logic                            slot_valid,
+  input  read_slot_t                      slot,
+  input  logic [BANKS-1:0][63:0]          read_data,
+  output logic                            busy,
+  output logic                            valid,
+  output logic [1:0][SPAN:0][SPAN:0][7:0] cells,
+  output logic                            covered,
+  output logic                            first,
+  output logic                            last,
+  output logic                            pair_last,
+  output logic [1:0][2:0]                 px_cols,
+  output logic [1:0][16:0]                px_first_weight,
+  output logic [1:0][16:0]                px_last_weight,
+  output logic [2:0]                      rows,
+  output logic [16:0]                     top_weight,
+  output logic [16:0]                     bottom_weight,
+  output window_recip_t                   recip
 );
 
   typedef struct packed {
-    logic [1:0] row_phase;
-    logic [3:0] column;
-    logic [3:0] row_valid;
-    logic [7:0] col_valid;
+    logic [1:0]         row_phase;
+    logic [1:0][3:0]    column;
+    logic [3:0]         row_valid;
+    logic [1:0][SPAN:0] lane_valid;
   } placement_t;
 
   typedef struct packed {
@@ -38,7 +37,6 @@ module window_aligner
     logic             first;
     logic             last;
     logic             pair_last;
-    logic [1:0][2:0]  px_offset;
     logic [1:0][2:0]  px_cols;
     logic [1:0][16:0] px_first_weight;
     logic [1:0][16:0] px_last_weight;
@@ -55,20 +53,28 @@ module window_aligner
   carried_t [2:0]   carried_q;
   carried_t         carried_out_q;
 
-  logic [3:0][7:0][7:0] phase_cells;
-  logic [SPAN:0][7:0][7:0] aligned;
+  logic [1:0][3:0][SPAN:0][7:0]    phase_cells;
+  logic [1:0][SPAN:0][SPAN:0][7:0] aligned;
 
   assign placement.row_phase = slot.row_phase;
-  assign placement.column = slot.col_shift;
   // a slot that reads no bank aligns zeros
   assign placement.row_valid = slot.read ? slot.row_valid : 4'd0;
-  assign placement.col_valid = slot.col_valid;
+
+  // each pixel starts at its own column, and its lanes past its last column are zero
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      placement.column[p] = slot.col_shift + {1'b0, slot.px_offset[p]};
+      for (int lane = 0; lane <= SPAN; lane++) begin
+        placement.lane_valid[p][lane] = 3'(lane) < slot.px_cols[p]
+                                        && slot.col_valid[3'(slot.px_offset[p] + 3'(lane))];
+      end
+    end
+  end
 
   assign carried.covered = slot.covered;
   assign carried.first = slot.first;
   assign carried.last = slot.last;
   assign carried.pair_last = slot.pair_last;
-  assign carried.px_offset = slot.px_offset;
   assign carried.px_cols = slot.px_cols;
   assign carried.px_first_weight = slot.px_first_weight;
   assign carried.px_last_weight = slot.px_last_weight;
@@ -102,18 +108,23 @@ module window_aligner
     logic [22:0][7:0] ring;
 
     assign ring = {read_data[2 * p][55:0], read_data[2 * p + 1], read_data[2 * p]};
-    assign phase_cells[p] = ring[placement_q[2].column +: 8];
+
+    for (genvar x = 0; x < 2; x++) begin : pixel
+      assign phase_cells[x][p] = ring[placement_q[2].column[x] +: SPAN + 1];
+    end
   end
 
-  // row rotate and masking of cells outside the database
-  for (genvar i = 0; i <= SPAN; i++) begin : row
-    logic [1:0] phase_index;
+  // row rotate and masking of cells outside the database or the pixel
+  for (genvar x = 0; x < 2; x++) begin : pixel
+    for (genvar i = 0; i <= SPAN; i++) begin : row
+      logic [1:0] phase_index;
 
-    assign phase_index = placement_q[2].row_phase + 2'(i);
+      assign phase_index = placement_q[2].row_phase + 2'(i);
 
-    for (genvar j = 0; j < 8; j++) begin : column
-      assign aligned[i][j] = (placement_q[2].row_valid[i] && placement_q[2].col_valid[j])
-                             ? phase_cells[phase_index][j] : 8'd0;
+      for (genvar j = 0; j <= SPAN; j++) begin : lane
+        assign aligned[x][i][j] = (placement_q[2].row_valid[i] && placement_q[2].lane_valid[x][j])
+                                  ? phase_cells[x][phase_index][j] : 8'd0;
+      end
     end
   end
 
@@ -127,7 +138,6 @@ module window_aligner
   assign first = carried_out_q.first;
   assign last = carried_out_q.last;
   assign pair_last = carried_out_q.pair_last;
-  assign px_offset = carried_out_q.px_offset;
   assign px_cols = carried_out_q.px_cols;
   assign px_first_weight = carried_out_q.px_first_weight;
   assign px_last_weight = carried_out_q.px_last_weight;

@@ -1,10 +1,62 @@
 include = "signoff/rescaler.limits.toml"
 design = "design.json"
+related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/rescaler/synth.v"
 odb = "build/rescaler/final.odb"
 gds = "build/rescaler/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/rescaler.sdc"]
+vars = { sdc_mode = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rescaler.sdc"]
+vars = { sdc_mode = "shift" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# write FIFO between clk_wr and clk_core
+# the flat netlist names the write pointer after the synchronizer input it drives
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.u_write_pointer_sync.d", "u_write_port.read_pointer_q"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_write_port.stopped_q", "u_reset_sync_core.sync_q2", "u_reset_sync_wr.sync_q2"]
+reason = "the FIFO's stop report and each side's synchronized reset, held for many cycles of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write_port.storage_q*"]
+reason = "FIFO words, read only after the write pointer that covers them has passed its synchronizer"
+
+# raw resets and test controls
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_wr_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through two-flop synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n", "rst_wr_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "test controls, held by the tester for a whole mode"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by placement"

@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set stage place
+set scope [expr {[info exists ::env(PLACE_SCOPE)] ? $::env(PLACE_SCOPE) : "full"}]
+
+read_physical_views
+read_timing_views
+read_db [file join $out floorplan.odb]
+read_constraints implement
+set_wire_parasitics
+set_routing_layers -signal $signal_layers
+
+# global placement by wirelength and density, ahead of the scan chains, which are stitched by location
+if {[file exists [file join $block_dir place.tcl]]} {
+    source [file join $block_dir place.tcl]
+}
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+stitch_scan_chains $scan_band
+global_connect
+
+# the quick variant for continuous integration stops here, legalized and with the same checks
+if {$scope eq "global"} {
+    set stage global_place
+    detailed_placement
+    check_cells_placed
+    check_macros
+    check_supplies
+    check_constraints
+    write_boxes [file join $out global_place_boxes.txt]
+    save_stage
+    exit
+}
+
+# electrical repair and legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# setup at the slow corner, then hold at the fast one
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+check_cells_placed
+check_macros
+check_supplies
+check_constraints
+report_slack
+report_cells
+report_design_area
+write_boxes [file join $out place_boxes.txt]
+save_stage

@@ -1,0 +1,51 @@
+set top rescaler
+set macros RM_IHPSG13_1P_512x64_c2_bm_bist
+set corners {slow fast}
+set sdc_file constraints/rescaler.sdc
+set asynchronous_inputs {rst_core_n rst_axi_n rst_wr_n}
+set power_net VDD
+set ground_net VSS
+
+# synthesis
+# ABC maps for a delay well under the period, since placement wires and the fanout trees of wide operands take
+# 2 to 4 ns of each stage
+set abc_delay_target 5.0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load 0.006
+
+# floorplan
+set utilization 0.52
+set aspect 2.0
+set core_margin 10.0
+set macro_edge_gap 40.0
+set macro_channel 90.0
+set macro_pair_gap 30.0
+set macro_halo 10.0
+set macro_orients {R0 MX}
+set pin_layers {Metal2 Metal3}
+set tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+
+# placement
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+set place_density 0.60
+set hold_margin 0.03
+set setup_margin 0.0
+
+# setup repair works on every failing endpoint: a bounded repair left the multipliers' operand trees as chains
+# of the smallest buffers
+set setup_repair_tns 100
+set setup_repair_passes 200
+
+# scan: six chains on clk_core, one on clk_axi, one on clk_wr
+set scan_chains {clk_core {0 1 2 3 4 5} clk_axi 6 clk_wr 7}
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+set scan_out_buffer sg13g2_buf_2
+set scan_band 40.0
+set synchronizer_patterns {*_sync.sync_q*}

@@ -94,6 +94,9 @@ port_delay input clk_axi [expr {0.4 * $axi_period}] [get_ports rst_axi_n]
 port_delay input clk_wr [expr {0.4 * $wr_period}] [get_ports rst_wr_n]
 
 if {$sdc_mode eq "implement"} {
+    # the flow repairs transitions above 0.6 ns: a bounded timing repair left weak drivers with 1 to 1.5 ns
+    # transitions on the multipliers' and walkers' select nets
+    set_max_transition 0.6 [current_design]
     port_delay input clk_core [expr {0.4 * $core_period}] [get_ports scan_en]
     # scan_en only changes between shift and capture, many tester cycles apart, so the flow's view keeps its
     # hold checks and drops the setup checks that it would otherwise meet at the functional clocks

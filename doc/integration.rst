@@ -3,7 +3,7 @@ Rescaler integration notes
 
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
 document states what the chip must provide around it. Ports and registers are in the Rescaler interface
-document, and the hand-off views are built by ``make views``.
+document.
 
 Outline and pins
 ----------------
@@ -74,6 +74,9 @@ chip grid above the block.
 
 Hand-off views
 --------------
+
+The views below are written from the final routed database. Until that database exists, none of them is
+delivered.
 
 ============================  ====================================================================
 View                          Use

@@ -291,3 +291,66 @@ Module                     Domain           Function
 The render pipeline runs on a gated ``clk_core`` that is enabled while a line is rendering, while any
 pipeline stage holds a read, and during reset. The pending descriptors of each window run on a clock gated by
 writes to that window.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is high, long west to east, sized for 52% starting
+utilization including the macros. The first synthesis at SPAN 2 gave 0.987 mm\ :sup:`2` of cells without the
+buffers that mapping adds, and the eight macros take 1.201 mm\ :sup:`2` (784.48 x 191.34 um each), so the core
+is ``sqrt((0.987 + 1.201) / 0.52 / 2)`` = 1.45 mm high and 2.90 mm wide (2903.04 x 1451.52 um on the site grid,
+with a 10 um margin to the die). The plan's 2600 x 1300 um assumed 0.55 mm\ :sup:`2` of cells.
+
+=======================  ===================================================================================
+Region                   Contents and size
+=======================  ===================================================================================
+west and east columns    four macros each, flush with the north core edge, 40 um from the west and east core
+                         edges. Each column holds two facing pairs: the upper macro of a pair is R0 (pins
+                         south), the lower one MX (pins north), so both pin edges face a 90 um channel. The
+                         pairs stand back to back 30 um apart. Column height 4 x 191.34 + 2 x 90 + 30 = 975 um.
+channels                 the address, data-in and read registers of the pair's two banks (about 300 flops on
+                         784 x 90 um). The pairs are the row phases, so each channel serves only its own banks.
+spine                    1,254 um between the columns: row rotate, accumulators, normalizer, step generator
+south strip              476 um under the columns: register file in the middle, write FIFO at the west end,
+                         line-start and output registers at the east end
+=======================  ===================================================================================
+
+==========  ======  ======  ==================================================
+Column      Slot    Bank    Row phase, orientation
+==========  ======  ======  ==================================================
+west        1 (top) 0       phase 0, R0
+west        2       1       phase 0, MX
+west        3       4       phase 2, R0
+west        4       5       phase 2, MX
+east        1 (top) 2       phase 1, R0
+east        2       3       phase 1, MX
+east        3       6       phase 3, R0
+east        4       7       phase 3, MX
+==========  ======  ======  ==================================================
+
+The farthest read register is at the outer end of a channel, about 1,400 um along it and 250 um across from
+the middle of the spine, so the aligner cycle carries some 1,650 um of wire.
+
+Power grid
+----------
+
+The grid has Metal1 followpins on the rows, TopMetal1 straps (4 um, a VDD and VSS pair about every 100 um)
+over the whole core, which are the block's supply pins, and Metal5 straps (4 um every 40 um) across the macros,
+where they cross the macros' Metal4 pins (VDD!, VDDARRAY! and VSS!) and are crossed by TopMetal1 in turn.
+VDDARRAY! joins VDD. Nothing is drawn on TopMetal2.
+
+The straps are sized for about 160 mA per supply: 70 mA for the eight macros at 115 MHz (typical datasheet
+figure) and up to 100 mW of logic at 1.2 V. A TopMetal1 pair every 100 um carries about 6 mA, which drops less
+than 1 mV over the 200 um between two straps of the chip grid. A cell row reaches TopMetal1 at most 50 um away,
+and its rail current is a small fraction of the Metal1 limit. Each macro draws about 9 mA over ten Metal5
+straps. The 3% drop target (36 mV) therefore falls mostly to the chip grid above the block, which the
+integration notes state. Metal5 straps over the cell area were left out, because the grid generator cannot cut
+the Metal1 to TopMetal1 via stacks around parallel Metal5 straps, and the drop above needs none.
+
+Clock structure
+---------------
+
+Each clock has its own tree, within the kit's fanout limit of 8. The ``clk_core`` tree serves the macro clock
+pins in the channels and the registers beside them with the least skew between a macro and its read registers.
+Clock gates (sg13g2_slgcp_1 with the test enable) switch off the render pipeline from the aligner to the output
+register when no line is rendering, and each window's pending descriptors between writes.

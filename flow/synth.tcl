@@ -43,8 +43,9 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load"
 close $handle
-set script "+strash;dch,-f;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
-abc -script $script -liberty [kit_lib slow] {*}$dont_use_args -constr $constraints -D [expr {round($abc_delay_target * 1000)}]
+set delay_ps [expr {round($abc_delay_target * 1000)}]
+set script "+strash;dch,-f;map,-D,$delay_ps,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+abc -script $script -liberty [kit_lib slow] {*}$dont_use_args -constr $constraints -D $delay_ps
 opt_clean -purge
 
 # constants and cleanup

@@ -117,7 +117,17 @@ check-constraints-bad: $(BUILD)/$(CHECK_STAGE).odb
 		fi; \
 	done
 
-cts route gds signoff:
+# clock trees, with the SDC read again against the built tree, and repair after it
+$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(call run_stage,cts,$(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl)
+	@cat $(BUILD)/cts_timing.rpt
+
+cts: $(BUILD)/cts.odb
+
+route gds signoff:
 	@echo "$@: this stage is not written yet"; exit 1
 
 clean:

@@ -78,14 +78,14 @@ Hand-off views
 The views below are written from the final routed database. Until that database exists, none of them is
 delivered.
 
-============================  ====================================================================
-View                          Use
-============================  ====================================================================
-GDS                           the layout, streamed from the final database
-LEF abstract                  outline, pins and obstructions for the chip's placement and routing
+==============================================================================================  ====================================================================
+View                                                                                            Use
+==============================================================================================  ====================================================================
+GDS                                                                                             the layout, streamed from the final database
+LEF abstract                                                                                    outline, pins and obstructions for the chip's placement and routing
 Liberty (slow, typical, fast) timing of the ports, each written in a session of its own corner
-Netlist                       the final netlist, with the scan chains
-SPEF                          extracted parasitics at each corner
-SDC                           the block's constraints by mode (``func`` and ``shift``)
-Memory map                    the Rescaler memory map document
-============================  ====================================================================
+Netlist                                                                                         the final netlist, with the scan chains
+SPEF                                                                                            extracted parasitics at each corner
+SDC                                                                                             the block's constraints by mode (``func`` and ``shift``)
+Memory map                                                                                      the Rescaler memory map document
+==============================================================================================  ====================================================================

@@ -165,7 +165,7 @@ Strobe during a line                                   The line ends. Pairs not 
                                                        starts normally.
 Strobe with ``ls_line`` of 1440 or more                No line starts, a running line goes on, and no overrun is
                                                        counted.
-Write address and data in either order or together    The write completes once both are taken. ``awready`` and
+Write address and data in either order or together     The write completes once both are taken. ``awready`` and
                                                        ``wready`` rise in the cycle each is taken.
 Read and write at the same time                        Both proceed. A read of a register written in the same
                                                        cycle returns the old or the new value.

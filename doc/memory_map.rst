@@ -23,14 +23,14 @@ and the word holds cells ``8 * colword + k`` (``k`` = 0 to 7) in bits ``[8k+7:8k
 Address split
 -------------
 
-========================  ====================================  ========================
-Word address field        Bank field                            Width
-========================  ====================================  ========================
-``row[1:0]``              row phase ``p``, bank bits ``[2:1]``  2
-``colword[0]``            column parity ``q``, bank bit ``[0]`` 1
-``row[6:2]``              bank address ``[8:4]`` (``h``)         5
-``colword[4:1]``          bank address ``[3:0]`` (``j``)         4
-========================  ====================================  ========================
+========================  =======================================  ========================
+Word address field        Bank field                               Width
+========================  =======================================  ========================
+``row[1:0]``              row phase ``p``, bank bits ``[2:1]``     2
+``colword[0]``            column parity ``q``, bank bit ``[0]``    1
+``row[6:2]``              bank address ``[8:4]`` (``h``)           5
+``colword[4:1]``          bank address ``[3:0]`` (``j``)           4
+========================  =======================================  ========================
 
 So ``bank(wa) = 2 * wa[6:5] + wa[0]`` and ``address(wa) = {wa[11:7], wa[4:1]}``.
 

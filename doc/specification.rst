@@ -267,26 +267,26 @@ synchronizer's first stage.
 Units
 -----
 
-=========================  ===============  ==================================================================
-Module                     Domain           Function
-=========================  ===============  ==================================================================
-``rescaler``               all              top level: reset synchronizers, units, scan ports
-``axi_regfile``            ``clk_axi``      AXI4-Lite slave, pending descriptors, commit, status, debug read
-``descriptor_commit``      ``clk_core``     commit handshake, active descriptors and reciprocals
-``reciprocal_divider``     ``clk_core``     shared sequential divider for ``R`` and ``S``
-``step_generator``         ``clk_core``     line control, walkers, covering window, read slots, bank addresses
-``write_port``             both             asynchronous write FIFO with its reset handshake
-``database``               ``clk_core``     bank arbitration, address and read registers, eight banks
-``sram_bank``              ``clk_core``     wrapper of one RM_IHPSG13_1P_512x64_c2_bm_bist
-``window_aligner``         ``clk_core``     bank select, column shift and row rotate
-``horizontal_accumulator`` ``clk_core``     sixteen edge multipliers and row sums
-``vertical_accumulator``   ``clk_core``     vertical edge products, sums and the pair accumulators
-``normalizer``             ``clk_core``     reciprocal product, rounding and saturation
-``output_stage``           ``clk_core``     pixel pairs, ``px_last``, overrun count
-``clock_gate``             any              wrapper of sg13g2_slgcp_1
-``cdc_sync``               any              two-flop synchronizer
-``reset_sync``             any              reset synchronizer with the scan bypass
-=========================  ===============  ==================================================================
+=======================================  ===============  ==================================================================
+Module                                   Domain           Function
+=======================================  ===============  ==================================================================
+``rescaler``                             all              top level: reset synchronizers, units, scan ports
+``axi_regfile``                          ``clk_axi``      AXI4-Lite slave, pending descriptors, commit, status, debug read
+``descriptor_commit``                    ``clk_core``     commit handshake, active descriptors and reciprocals
+``reciprocal_divider``                   ``clk_core``     shared sequential divider for ``R`` and ``S``
+``step_generator``                       ``clk_core``     line control, walkers, covering window, read slots, bank addresses
+``write_port``                           both             asynchronous write FIFO with its reset handshake
+``database``                             ``clk_core``     bank arbitration, address and read registers, eight banks
+``sram_bank``                            ``clk_core``     wrapper of one RM_IHPSG13_1P_512x64_c2_bm_bist
+``window_aligner``                       ``clk_core``     bank select, column shift and row rotate
+``horizontal_accumulator`` ``clk_core``                   sixteen edge multipliers and row sums
+``vertical_accumulator``                 ``clk_core``     vertical edge products, sums and the pair accumulators
+``normalizer``                           ``clk_core``     reciprocal product, rounding and saturation
+``output_stage``                         ``clk_core``     pixel pairs, ``px_last``, overrun count
+``clock_gate``                           any              wrapper of sg13g2_slgcp_1
+``cdc_sync``                             any              two-flop synchronizer
+``reset_sync``                           any              reset synchronizer with the scan bypass
+=======================================  ===============  ==================================================================
 
 The render pipeline runs on a gated ``clk_core`` that is enabled while a line is rendering, while any
 pipeline stage holds a read, and during reset. The pending descriptors of each window run on a clock gated by
@@ -315,18 +315,18 @@ south strip              476 um under the columns: register file in the middle, 
                          line-start and output registers at the east end
 =======================  ===================================================================================
 
-==========  ======  ======  ==================================================
-Column      Slot    Bank    Row phase, orientation
-==========  ======  ======  ==================================================
-west        1 (top) 0       phase 0, R0
-west        2       1       phase 0, MX
-west        3       4       phase 2, R0
-west        4       5       phase 2, MX
-east        1 (top) 2       phase 1, R0
-east        2       3       phase 1, MX
-east        3       6       phase 3, R0
-east        4       7       phase 3, MX
-==========  ======  ======  ==================================================
+==========  =========  ======  ==================================================
+Column      Slot       Bank    Row phase, orientation
+==========  =========  ======  ==================================================
+west        1 (top) 0          phase 0, R0
+west        2          1       phase 0, MX
+west        3          4       phase 2, R0
+west        4          5       phase 2, MX
+east        1 (top) 2          phase 1, R0
+east        2          3       phase 1, MX
+east        3          6       phase 3, R0
+east        4          7       phase 3, MX
+==========  =========  ======  ==================================================
 
 The farthest read register is at the outer end of a channel, about 1,400 um along it and 250 um across from
 the middle of the spine, so the aligner cycle carries some 1,650 um of wire.

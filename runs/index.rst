@@ -5,16 +5,17 @@ One row per run that decided something. Slack is at the slow corner (1.08 V, 125
 parasitics) for ``clk_core``, hold at the fast corner; area is the placed standard-cell area without the
 macros. Global-route overflow and DRC counts are given once the stage is reached.
 
-===  ===========  =========  ===========  ========  ============  ========  ========  ====  ============  =================================
-Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow  DRC       SPAN  Cells (mm2)   Record
-===  ===========  =========  ===========  ========  ============  ========  ========  ====  ============  =================================
-1    46a78f7      synthesis  --           --        --            --        --        3     1.074         First synthesis and SPAN
-2    d9abc63      synthesis  --           --        --            --        --        2     1.026         First synthesis and SPAN
-3    46a78f7      placement  -5.552       -9559.2   +0.030        --        --        3     --            First placements
-4    d9abc63      placement  -5.552       -3694.3   +0.030        7,224 (a) --        2     --            First placements
-5    395bc49      placement  -4.317       -3352.2   +0.029        --        --        2     1.201         First placements
-6    f93ec8c      placement  -3.622       -2887.1   +0.029        --        --        2     1.203         Full setup repair
-7    2c0a238      placement  -3.039       -2131.9   +0.029        --        --        2     1.237         Full setup repair
-===  ===========  =========  ===========  ========  ============  ========  ========  ====  ============  =================================
+===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
+Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      DRC       SPAN  Cells (mm2)   Record
+===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
+1    46a78f7      synthesis  --           --        --            --            --        3     1.074         First synthesis and SPAN
+2    d9abc63      synthesis  --           --        --            --            --        2     1.026         First synthesis and SPAN
+3    46a78f7      placement  -5.552       -9559.2   +0.030        --            --        3     --            First placements
+4    d9abc63      placement  -5.552       -3694.3   +0.030        7,224 (a)     --        2     --            First placements
+5    395bc49      placement  -4.317       -3352.2   +0.029        --            --        2     1.201         First placements
+6    f93ec8c      placement  -3.622       -2887.1   +0.029        --            --        2     1.203         Full setup repair
+7    2c0a238      placement  -3.039       -2131.9   +0.029        --            --        2     1.237         Full setup repair
+8    0db07c1      cts        -1.389       -455.0    +0.027        --            --        2     1.429         First clock tree
+===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

@@ -9,7 +9,7 @@ four channel slots.
 ![placed layout](runs/place.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete at full
-size; placed timing misses the clock, and the clock trees, routing and sign-off run are not built yet.
+size; placed timing misses the clock, and routing and the sign-off run are not built yet.
 
 ## Targets and measured results
 
@@ -47,9 +47,10 @@ Open:
   into the bank registers and the active-descriptor load from the strobe port (`runs/r03_full_repair.rst`).
 - The design is 73,618 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
-- Clock trees, routing, GDS, the hand-off views, power and IR drop, DRC and LVS, `make signoff` and the
-  scan-shift simulation are not built yet. The Makefile's `cts`, `route`, `gds` and `signoff` targets say so and
-  fail.
+- A first clock tree is built (`make cts`, run 8): -1.389 ns on `clk_core` with propagated clocks and hold
+  met, but with 2.55 ns of skew that the tree does not yet balance (`runs/r04_clock_tree.rst`).
+- Routing, GDS, the hand-off views, power and IR drop, DRC and LVS, `make signoff` and the scan-shift simulation
+  are not built yet. The Makefile's `route`, `gds` and `signoff` targets say so and fail.
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).
 - RTL freeze is not declared, so coverage is not in CI yet.
 
@@ -58,7 +59,7 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants, flow through global placement, early sign-off, floorplan and constraint checks |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under build/rescaler |
+| `make synth`, `make floorplan`, `make place`, `make cts` | the flow stages, each saved as a database under build/rescaler |
 | `make congestion` | a trial global route of the placed database |
 | `make check-floorplan`, `make check-constraints` | the floorplan, scan and constraint targets on the placed database |
 | `signoff run signoff/rescaler.toml --only lock,design,bench` | the bench on the RTL |

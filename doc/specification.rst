@@ -353,4 +353,5 @@ Clock structure
 Each clock has its own tree, within the kit's fanout limit of 8. The ``clk_core`` tree serves the macro clock
 pins in the channels and the registers beside them with the least skew between a macro and its read registers.
 Clock gates (sg13g2_slgcp_1 with the test enable) switch off the render pipeline from the aligner to the output
-register when no line is rendering, and each window's pending descriptors between writes.
+register when no line is rendering, each window's pending descriptors between writes, and the active
+descriptors except at a commit's application.

@@ -1,13 +1,17 @@
 module descriptor_commit import rescaler_pkg::*; (
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  window_desc_t  [WINDOWS-1:0]   pend_desc,
-  input  logic                          commit_req,
-  output logic                          commit_ack,
-  input  logic                          ls_strobe,
-  input  logic [10:0]                   ls_line,
-  output window_desc_t  [WINDOWS-1:0]   act_desc,
-  output window_recip_t [WINDOWS-1:0]   act_recip
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  window_desc_t  [WINDOWS-1:0]       pend_desc,
+  input  logic                              commit_req,
+  output logic                              commit_ack,
+  input  logic                              ls_strobe,
+  input  logic [10:0]                       ls_line,
+  input  logic                              scan_mode,
+  output window_desc_t  [WINDOWS-1:0]       act_desc,
+  output logic          [WINDOWS-1:0][11:0] act_x_end,
+  output logic          [WINDOWS-1:0][11:0] act_y_end,
+  output window_recip_t [WINDOWS-1:0]       act_recip,
+  output logic          [WINDOWS-1:0]       line_zero_cover
 );
 
   // reciprocal of a 1.0 by 1.0 footprint, Q = 0x808000 and k = 8
@@ -27,12 +31,16 @@ module descriptor_commit import rescaler_pkg::*; (
 
   window_desc_t  [WINDOWS-1:0] active_desc_q;
   window_recip_t [WINDOWS-1:0] active_recip_q;
+  logic [WINDOWS-1:0][11:0]    active_x_end_q;
+  logic [WINDOWS-1:0][11:0]    active_y_end_q;
   window_recip_t [WINDOWS-1:0] next_recip_q;
 
   logic          divider_done;
   window_recip_t divider_recip;
   logic          window_done;
+  logic          ready;
   logic          apply;
+  logic          active_clock;
 
   reciprocal_divider u_divider (
     .clk    (clk),
@@ -103,21 +111,50 @@ module descriptor_commit import rescaler_pkg::*; (
 
   // applied at the edge that captures the first line-0 strobe once all eight are ready, so that the strobe's own
   // line reads the new set from these registers at the next edge
-  assign apply = state_q == READY && commit_req && ls_strobe && ls_line == '0;
+  assign ready = state_q == READY && commit_req;
+  assign apply = ready && ls_strobe && ls_line == '0;
 
-  always_ff @(posedge clk) begin
+  // windows that cover line 0 in the set the next line-0 strobe will render
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (ready) begin
+        line_zero_cover[w] = pend_desc[w].en && pend_desc[w].y == '0 && pend_desc[w].h != '0;
+      end else begin
+        line_zero_cover[w] = active_desc_q[w].en && active_desc_q[w].y == '0 && active_desc_q[w].h != '0;
+      end
+    end
+  end
+
+  // the strobe reaches one gate instead of the load enables of the whole set
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (apply || !rst_n),
+    .test_enable (scan_mode),
+    .gclk        (active_clock)
+  );
+
+  // the window ends are added here, so that the line and pair compares of the walk see registers only
+  always_ff @(posedge active_clock) begin
     if (!rst_n) begin
       for (int w = 0; w < WINDOWS; w++) begin
         active_desc_q[w] <= '{sx: STEP_RESET, sy: STEP_RESET, default: '0};
         active_recip_q[w] <= RECIP_RESET;
+        active_x_end_q[w] <= '0;
+        active_y_end_q[w] <= '0;
       end
-    end else if (apply) begin
+    end else begin
       active_desc_q <= pend_desc;
       active_recip_q <= next_recip_q;
+      for (int w = 0; w < WINDOWS; w++) begin
+        active_x_end_q[w] <= {1'b0, pend_desc[w].x} + {1'b0, pend_desc[w].w};
+        active_y_end_q[w] <= {1'b0, pend_desc[w].y} + {1'b0, pend_desc[w].h};
+      end
     end
   end
 
   assign act_desc = active_desc_q;
+  assign act_x_end = active_x_end_q;
+  assign act_y_end = active_y_end_q;
   assign act_recip = active_recip_q;
   assign commit_ack = ack_q;
 

@@ -49,8 +49,10 @@ module horizontal_accumulator
   carried_t   sum_carried_q;
   logic [2:0] product_rows_q;
 
-  logic [1:0][SPAN:0][24:0] first_product_q;
-  logic [1:0][SPAN:0][24:0] last_product_q;
+  logic [1:0][SPAN:0][16:0] first_high_q;
+  logic [1:0][SPAN:0][15:0] first_low_q;
+  logic [1:0][SPAN:0][16:0] last_high_q;
+  logic [1:0][SPAN:0][15:0] last_low_q;
   logic [1:0][SPAN:0][8:0]  middle_sum_q;
   logic [1:0][17:0]         bottom_sum;
 
@@ -104,14 +106,18 @@ module horizontal_accumulator
         end
       end
 
+      // products by weight halves, which the row sum adds, so the multipliers end without a carry adder
       always_ff @(posedge clk) begin
-        first_product_q[p][r] <= cells[p][r][0] * px_first_weight[p];
-        last_product_q[p][r] <= last_cell * px_last_weight[p];
+        first_high_q[p][r] <= cells[p][r][0] * px_first_weight[p][16:8];
+        first_low_q[p][r] <= cells[p][r][0] * px_first_weight[p][7:0];
+        last_high_q[p][r] <= last_cell * px_last_weight[p][16:8];
+        last_low_q[p][r] <= last_cell * px_last_weight[p][7:0];
         middle_sum_q[p][r] <= middle_sum;
       end
 
       // row sum, edge 9
-      assign row_sum = 26'(first_product_q[p][r]) + 26'(last_product_q[p][r]) + {1'b0, middle_sum_q[p][r], 16'd0};
+      assign row_sum = {1'b0, first_high_q[p][r], 8'd0} + 26'(first_low_q[p][r]) + {1'b0, last_high_q[p][r], 8'd0}
+                       + 26'(last_low_q[p][r]) + {1'b0, middle_sum_q[p][r], 16'd0};
       assign row_sums[r] = 18'(row_sum >> 8);
     end
 

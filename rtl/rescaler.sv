@@ -53,7 +53,10 @@ module rescaler
   // control
   window_desc_t  [WINDOWS-1:0] pend_desc;
   window_desc_t  [WINDOWS-1:0] act_desc;
+  logic [WINDOWS-1:0][11:0]    act_x_end;
+  logic [WINDOWS-1:0][11:0]    act_y_end;
   window_recip_t [WINDOWS-1:0] act_recip;
+  logic [WINDOWS-1:0]          line_zero_cover;
   logic                        commit_req;
   logic                        commit_ack;
   logic [15:0]                 overrun_count;
@@ -179,15 +182,19 @@ module rescaler
   );
 
   descriptor_commit u_descriptor_commit (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .pend_desc  (pend_desc),
-    .commit_req (commit_req),
-    .commit_ack (commit_ack),
-    .ls_strobe  (ls_strobe),
-    .ls_line    (ls_line),
-    .act_desc   (act_desc),
-    .act_recip  (act_recip)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .pend_desc       (pend_desc),
+    .commit_req      (commit_req),
+    .commit_ack      (commit_ack),
+    .ls_strobe       (ls_strobe),
+    .ls_line         (ls_line),
+    .scan_mode       (scan_mode),
+    .act_desc        (act_desc),
+    .act_x_end       (act_x_end),
+    .act_y_end       (act_y_end),
+    .act_recip       (act_recip),
+    .line_zero_cover (line_zero_cover)
   );
 
   write_port u_write_port (
@@ -208,17 +215,20 @@ module rescaler
   step_generator #(
     .SPAN (SPAN)
   ) u_step_generator (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .ls_strobe  (ls_strobe),
-    .ls_line    (ls_line),
-    .act_desc   (act_desc),
-    .act_recip  (act_recip),
-    .line_start (line_start),
-    .busy       (step_busy),
-    .slot_valid (slot_valid),
-    .slot       (slot),
-    .bank_addr  (bank_addr)
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .ls_strobe       (ls_strobe),
+    .ls_line         (ls_line),
+    .act_desc        (act_desc),
+    .act_x_end       (act_x_end),
+    .act_y_end       (act_y_end),
+    .act_recip       (act_recip),
+    .line_zero_cover (line_zero_cover),
+    .line_start      (line_start),
+    .busy            (step_busy),
+    .slot_valid      (slot_valid),
+    .slot            (slot),
+    .bank_addr       (bank_addr)
   );
 
   database u_database (

@@ -8,7 +8,10 @@ module step_generator
   input  logic                                ls_strobe,
   input  logic [10:0]                         ls_line,
   input  window_desc_t  [WINDOWS-1:0]         act_desc,
+  input  logic          [WINDOWS-1:0][11:0]   act_x_end,
+  input  logic          [WINDOWS-1:0][11:0]   act_y_end,
   input  window_recip_t [WINDOWS-1:0]         act_recip,
+  input  logic          [WINDOWS-1:0]         line_zero_cover,
   output logic                                line_start,
   output logic                                busy,
   output logic                                slot_valid,
@@ -22,14 +25,14 @@ module step_generator
 
   logic                     line_strobe;
   logic                     line_start_q;
-  logic [10:0]              line_num_q;
+  logic [WINDOWS-1:0]       covers_q;
+  logic [WINDOWS-1:0]       top_q;
 
   logic                     walk_valid_q;
   logic [10:0]              pair_q;
   logic [10:0]              pair_next;
   logic                     shift;
   logic                     advance;
-  logic [WINDOWS-1:0]       covers_line;
   logic [WINDOWS-1:0]       in_range_first;
   logic [WINDOWS-1:0]       in_range_next;
   logic [WINDOWS-1:0]       in_range_q;
@@ -126,9 +129,25 @@ module step_generator
     end
   end
 
+  // window coverage of the line, compared at the strobe, so that the walk starts from registers. a line-0
+  // strobe may apply a new set at the same edge, which line_zero_cover already accounts for
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (!rst_n) begin
+        covers_q[w] <= 1'b0;
+      end else if (line_strobe && ls_line == '0) begin
+        covers_q[w] <= line_zero_cover[w];
+      end else if (line_strobe) begin
+        covers_q[w] <= act_desc[w].en && ls_line >= act_desc[w].y && {1'b0, ls_line} < act_y_end[w];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (line_strobe) begin
-      line_num_q <= ls_line;
+      for (int w = 0; w < WINDOWS; w++) begin
+        top_q[w] <= ls_line == act_desc[w].y || ls_line == '0;
+      end
     end
   end
 
@@ -140,21 +159,18 @@ module step_generator
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      covers_line[w] = act_desc[w].en
-                       && line_num_q >= act_desc[w].y
-                       && {1'b0, line_num_q} < {1'b0, act_desc[w].y} + {1'b0, act_desc[w].h};
       in_range_first[w] = act_desc[w].x == 11'd0 && act_desc[w].w != 11'd0;
       if (pair_next == act_desc[w].x) begin
         in_range_next[w] = act_desc[w].w != 11'd0;
       end else begin
         in_range_next[w] = (line_start_q ? in_range_first[w] : in_range_q[w])
-                           && {1'b0, pair_next} != {1'b0, act_desc[w].x} + {1'b0, act_desc[w].w};
+                           && {1'b0, pair_next} != act_x_end[w];
       end
     end
   end
 
-  assign first_hit = covers_line & in_range_first;
-  assign hit_next = covers_line & in_range_next;
+  assign first_hit = covers_q & in_range_first;
+  assign hit_next = covers_q & in_range_next;
 
   // lowest window that hits
   always_comb begin
@@ -169,9 +185,9 @@ module step_generator
     for (int w = 0; w < WINDOWS; w++) begin
       if (!rst_n) begin
         vertical_q[w] <= '0;
-      end else if (line_start_q && covers_line[w] && line_num_q == act_desc[w].y) begin
+      end else if (line_start_q && covers_q[w] && top_q[w]) begin
         vertical_q[w] <= {8'd0, act_desc[w].oy};
-      end else if (line_start_q && covers_line[w]) begin
+      end else if (line_start_q && covers_q[w]) begin
         vertical_q[w] <= vertical_q[w] + {12'd0, act_desc[w].sy};
       end
     end

@@ -32,8 +32,10 @@ module vertical_accumulator
   logic                product_last_q;
   logic                product_pair_last_q;
   window_recip_t       product_recip_q;
-  logic [1:0][34:0]    top_product_q;
-  logic [1:0][34:0]    bottom_product_q;
+  logic [1:0][26:0]    top_high_q;
+  logic [1:0][25:0]    top_low_q;
+  logic [1:0][26:0]    bottom_high_q;
+  logic [1:0][25:0]    bottom_low_q;
   logic [1:0][18:0]    middle_sum_q;
 
   always_ff @(posedge clk) begin
@@ -73,14 +75,19 @@ module vertical_accumulator
       end
     end
 
+    // products by weight halves, which the vertical sum adds at the next edge, because a full 18x17
+    // product with its carry adder misses the clock once placed
     always_ff @(posedge clk) begin
-      top_product_q[p] <= top_sums[p] * top_weight;
-      bottom_product_q[p] <= bottom_sums[p] * bottom_weight;
+      top_high_q[p] <= top_sums[p] * top_weight[16:8];
+      top_low_q[p] <= top_sums[p] * top_weight[7:0];
+      bottom_high_q[p] <= bottom_sums[p] * bottom_weight[16:8];
+      bottom_low_q[p] <= bottom_sums[p] * bottom_weight[7:0];
       middle_sum_q[p] <= middle_sum;
     end
 
     // vertical sum and pair accumulator, edge 11
-    assign vertical_sum = 36'(top_product_q[p]) + 36'(bottom_product_q[p]) + {1'b0, middle_sum_q[p], 16'd0};
+    assign vertical_sum = {1'b0, top_high_q[p], 8'd0} + 36'(top_low_q[p]) + {1'b0, bottom_high_q[p], 8'd0}
+                          + 36'(bottom_low_q[p]) + {1'b0, middle_sum_q[p], 16'd0};
 
     // no enable: the reads of a pair come in consecutive slots, and the first one restarts the sum
     always_ff @(posedge clk) begin

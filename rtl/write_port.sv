@@ -42,7 +42,11 @@ module write_port (
   logic [4:0] write_pointer_seen;
   logic       write_reset_seen_n;
   logic       reading;
+  logic [4:0] fetch_pointer_q;
+  logic       take;
   logic [3:0] read_index;
+  logic        word_valid_q;
+  logic [75:0] word_q;
 
   // write domain
   cdc_sync #(.WIDTH(5)) u_read_pointer_sync (
@@ -119,17 +123,44 @@ module write_port (
 
   assign reading = core_rst_n && write_reset_seen_n && !stopped_q;
 
+  // the head is taken into a one-word register, which keeps the storage mux away from the bank registers. its
+  // slot is released to the write side only when the word is popped, so the FIFO still holds 16 words
+  assign take = fetch_pointer_q != write_pointer_seen && (!word_valid_q || fifo_pop);
+
   always_ff @(posedge clk_core) begin
     if (!reading) begin
       read_pointer_q <= '0;
-    end else if (fifo_pop) begin
-      read_pointer_q <= gray_increment(read_pointer_q);
+      fetch_pointer_q <= '0;
+    end else begin
+      if (fifo_pop) begin
+        read_pointer_q <= gray_increment(read_pointer_q);
+      end
+      if (take) begin
+        fetch_pointer_q <= gray_increment(fetch_pointer_q);
+      end
     end
   end
 
-  assign read_index = 4'(gray_to_binary(read_pointer_q));
-  assign fifo_valid = reading && read_pointer_q != write_pointer_seen;
-  assign fifo_addr = storage_q[read_index][75:64];
-  assign fifo_data = storage_q[read_index][63:0];
+  assign read_index = 4'(gray_to_binary(fetch_pointer_q));
+
+  always_ff @(posedge clk_core) begin
+    if (!reading) begin
+      word_valid_q <= 1'b0;
+    end else if (take) begin
+      word_valid_q <= 1'b1;
+    end else if (fifo_pop) begin
+      word_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (take) begin
+      word_q <= storage_q[read_index];
+    end
+  end
+
+  assign fifo_valid = reading && word_valid_q;
+  assign fifo_addr = word_q[75:64];
+  assign fifo_data = word_q[63:0];
 
 endmodule

@@ -1474,6 +1474,16 @@ module rescaler_tb;
       wait_line_done();
       reg_check(OVERRUN);
     end
+
+    // every low bit of the edge products matters to the truncation when the fractions are irregular
+    note("irregular fractions in every weight, and a second frame of the same set without a commit");
+    for (int w = 0; w < WINDOWS; w++)
+      set[w] = window(1, 160 * w, 160, w == 7 ? 64 : 0, 4, 'h3_7A5B + 'h2F_1D3B * w, 'h2_1C3D + 'h3_0B7F * w,
+                      'h1_F3B7 - 'h0_1D2C * (w % 3), 'h1_E6A9 - 'h0_2779 * (w % 4));
+    write_set(set);
+    commit();
+    lines(0, 4, 1295);
+    lines(0, 4, 1295);
   endtask
 
   // downscale beyond the span, read gaps, truncated lines and blanking strobes

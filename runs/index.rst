@@ -16,6 +16,8 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 6    f93ec8c      placement  -3.622       -2887.1   +0.029        --            --        2     1.203         Full setup repair
 7    2c0a238      placement  -3.039       -2131.9   +0.029        --            --        2     1.237         Full setup repair
 8    0db07c1      cts        -1.389       -455.0    +0.027        --            --        2     1.429         First clock tree
+9    03b613f      placement  -2.296       -2.8      +0.029        --            --        2     1.254         Second RTL round
+10   03b613f      cts        -1.555       -47.1     -0.070        --            --        2     --            Second RTL round
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

@@ -13,23 +13,24 @@ size; placed timing misses the clock, and routing and the sign-off run are not b
 
 ## Targets and measured results
 
-Figures after placement are from run 7 of `runs/index.rst` (commit 2c0a238, `make place`), the bench figures
-from `signoff run signoff/rescaler.toml --only lock,design,bench,mutants` on the same commit.
+Figures after placement and after the first clock tree are from runs 9 and 10 of `runs/index.rst` (commit
+03b613f, `make cts`), the bench figures from `signoff run signoff/rescaler.toml --only lock,design,bench,mutants`
+on the same commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.696 ns, slack >= 0 | -3.039 ns after placement (TNS -2131.9 ns) | run 7, 2c0a238 |
-| `clk_axi` setup (related, +0.30 ns port skew) | 17.392 ns | +2.553 ns after placement | run 7, 2c0a238 |
-| `clk_wr` setup | 10 ns | +0.052 ns after placement | run 7, 2c0a238 |
-| Hold, fast corner, 0.05 ns uncertainty | >= 0 | +0.029 ns after placement | run 7, 2c0a238 |
-| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, 2c0a238 |
-| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, 2c0a238 |
-| Memory-map comparison at the end of every run | no mismatch | none in 12 runs | bench, 2c0a238 |
-| Mutants | 85% of 30, 70% of 20 in control | passed | `--only mutants`, 2c0a238 |
-| Port budgets, derates, exceptions, constrained endpoints | locked limits | pass (early run) | `make ci`, 2c0a238 |
-| Cells | about 31,000 (limit 93,000) | 73,618 without ABC's buffers, 86,722 placed | runs 2 and 7 |
-| Starting utilization | 52% | 51.9% at the floorplan, 57% after placement | run 7, 2c0a238 |
-| Core | 2:1 | 2903.04 x 1451.52 um | run 7, 2c0a238 |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.696 ns, slack >= 0 | placed -2.296 ns on 11 endpoints (TNS -2.8 ns; -0.25 ns without one rebuffer chain); -1.555 ns after the clock tree (TNS -47.1 ns) | runs 9 and 10, 03b613f |
+| `clk_axi` setup (related, +0.30 ns port skew) | 17.392 ns | placed +2.400 ns, after the tree +0.355 ns | runs 9 and 10, 03b613f |
+| `clk_wr` setup | 10 ns | placed +0.438 ns, after the tree +0.339 ns | runs 9 and 10, 03b613f |
+| Hold, fast corner, 0.05 ns uncertainty | >= 0 | placed +0.029 ns, after the tree -0.070 ns on one endpoint | runs 9 and 10, 03b613f |
+| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, 03b613f |
+| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, 03b613f |
+| Memory-map comparison at the end of every run | no mismatch | none in 12 runs | bench, 03b613f |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed in `signoff/pending`), control passes | `--only mutants`, 03b613f |
+| Port budgets, derates, exceptions, constrained endpoints | locked limits | pass (early run on the globally placed database) | `make ci`, 03b613f |
+| Cells | about 31,000 (limit 93,000) | 72,858 without ABC's buffers, 85,871 placed | run 9, 03b613f |
+| Starting utilization | 52% | 51.9% at the floorplan | run 9, 03b613f |
+| Core | 2:1 | 2910.72 x 1455.30 um | run 9, 03b613f |
 | Static IR drop, VDD and VSS | <= 3% | not measured yet | |
 | DRC, LVS, antennas, routing | clean | not run yet | |
 
@@ -37,18 +38,19 @@ from `signoff run signoff/rescaler.toml --only lock,design,bench,mutants` on the
 
 Closed: the specification, interface, memory map and review table; the full RTL at SPAN 2 with every unit of
 the plan; the reference model and the twelve-run bench, with both goals met and no memory-map mismatch; the
-mutants; the constraints by mode; the flow through placement on the designed floorplan with scan replacement
+constraints by mode; the flow through placement on the designed floorplan with scan replacement
 and stitching; the early sign-off of the placed database; the floorplan, constraint, reset X and TopMetal2
 checks, each seen to reject a bad input.
 
 Open:
-- Placed setup misses by 3.04 ns on `clk_core`, against the trial target of about 0.43 ns. The remaining
-  paths are logic depth in the step generator's walkers, the vertical and horizontal multipliers, the FIFO read
-  into the bank registers and the active-descriptor load from the strobe port (`runs/r03_full_repair.rst`).
-- The design is 73,618 cells against the planned 31,000, at the smaller of the two allowed spans
+- Placed setup misses by 2.30 ns on `clk_core` at 11 endpoints, against the trial target of about 0.43 ns. The
+  worst is a chain of twenty rebuffer cells that timing repair strung on one side path; the next is at -0.25 ns
+  (`runs/r05_second_rtl_round.rst`).
+- Mutants: 24 of 30 caught against 26 needed; the survivors are listed in `signoff/pending`.
+- The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
-- A first clock tree is built (`make cts`, run 8): -1.389 ns on `clk_core` with propagated clocks and hold
-  met, but with 2.55 ns of skew that the tree does not yet balance (`runs/r04_clock_tree.rst`).
+- A first clock tree is built (`make cts`, run 10): -1.555 ns on `clk_core` and one hold endpoint at -0.070 ns,
+  with 2.77 ns of skew between the gated and free branches that the tree does not yet balance.
 - Routing, GDS, the hand-off views, power and IR drop, DRC and LVS, `make signoff` and the scan-shift simulation
   are not built yet. The Makefile's `route`, `gds` and `signoff` targets say so and fail.
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

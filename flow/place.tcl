@@ -40,6 +40,20 @@ estimate_parasitics -placement
 
 # setup at the slow corner, then hold at the fast one
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+
+# repair can string chains of rebuffer cells on a side path and then fail on it: they go, and setup is repaired
+# once more from the shorter wiring
+set rebuffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rebuffer* [$inst getName]]} {
+        lappend rebuffers [$inst getName]
+    }
+}
+if {[llength $rebuffers]} {
+    remove_buffers {*}$rebuffers
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

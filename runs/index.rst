@@ -18,6 +18,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 8    0db07c1      cts        -1.389       -455.0    +0.027        --            --        2     1.429         First clock tree
 9    03b613f      placement  -2.296       -2.8      +0.029        --            --        2     1.254         Second RTL round
 10   03b613f      cts        -1.555       -47.1     -0.070        --            --        2     --            Second RTL round
+11   121132a      placement  -0.120       -0.3      +0.029        --            --        2     1.253         Rebuffer chains
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

@@ -6,29 +6,30 @@ It holds the channel's persistence database (256 time columns by 128 rows of 8-b
 cycle at 115 MHz, for a 2560 x 1440 panel at 60 Hz. It is a flat hard block on IHP SG13G2, placed unchanged in
 four channel slots.
 
-![placed layout](runs/place.png)
+![placed layout, run 11](runs/place.png)
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete at full
-size; placed timing misses the clock, and routing and the sign-off run are not built yet.
+size and place within 0.12 ns of the clock; the clock trees are not balanced yet, and routing and the sign-off
+run are not built yet.
 
 ## Targets and measured results
 
-Figures after placement and after the first clock tree are from runs 9 and 10 of `runs/index.rst` (commit
-03b613f, `make cts`), the bench figures from `signoff run signoff/rescaler.toml --only lock,design,bench,mutants`
-on the same commit.
+Placed figures are from run 11 of `runs/index.rst` (commit 121132a, `make place` on commit 03b613f's RTL), the
+figures after the first clock tree from run 10 (commit 03b613f, `make cts`), and the bench figures from
+`signoff run signoff/rescaler.toml --only lock,design,bench,mutants` on commit 03b613f.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.696 ns, slack >= 0 | placed -2.296 ns on 11 endpoints (TNS -2.8 ns; -0.25 ns without one rebuffer chain); -1.555 ns after the clock tree (TNS -47.1 ns) | runs 9 and 10, 03b613f |
-| `clk_axi` setup (related, +0.30 ns port skew) | 17.392 ns | placed +2.400 ns, after the tree +0.355 ns | runs 9 and 10, 03b613f |
-| `clk_wr` setup | 10 ns | placed +0.438 ns, after the tree +0.339 ns | runs 9 and 10, 03b613f |
-| Hold, fast corner, 0.05 ns uncertainty | >= 0 | placed +0.029 ns, after the tree -0.070 ns on one endpoint | runs 9 and 10, 03b613f |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty | 8.696 ns, slack >= 0 (trial: about -0.43 ns after placement) | placed -0.120 ns (TNS -0.3 ns, 12 endpoints); -1.555 ns after the first clock tree (TNS -47.1 ns) | runs 11 and 10 |
+| `clk_axi` setup (related, +0.30 ns port skew) | 17.392 ns | placed +2.400 ns, after the tree +0.355 ns | runs 11 and 10 |
+| `clk_wr` setup | 10 ns | placed +0.438 ns, after the tree +0.339 ns | runs 11 and 10 |
+| Hold, fast corner, 0.05 ns uncertainty | >= 0 | placed +0.029 ns, after the tree -0.070 ns on one endpoint | runs 11 and 10 |
 | Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, 03b613f |
 | Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, 03b613f |
 | Memory-map comparison at the end of every run | no mismatch | none in 12 runs | bench, 03b613f |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%, listed in `signoff/pending`), control passes | `--only mutants`, 03b613f |
 | Port budgets, derates, exceptions, constrained endpoints | locked limits | pass (early run on the globally placed database) | `make ci`, 03b613f |
-| Cells | about 31,000 (limit 93,000) | 72,858 without ABC's buffers, 85,871 placed | run 9, 03b613f |
+| Cells | about 31,000 (limit 93,000) | 72,858 without ABC's buffers, 85,761 placed | runs 9 and 11 |
 | Starting utilization | 52% | 51.9% at the floorplan | run 9, 03b613f |
 | Core | 2:1 | 2910.72 x 1455.30 um | run 9, 03b613f |
 | Static IR drop, VDD and VSS | <= 3% | not measured yet | |
@@ -43,9 +44,8 @@ and stitching; the early sign-off of the placed database; the floorplan, constra
 checks, each seen to reject a bad input.
 
 Open:
-- Placed setup misses by 2.30 ns on `clk_core` at 11 endpoints, against the trial target of about 0.43 ns. The
-  worst is a chain of twenty rebuffer cells that timing repair strung on one side path; the next is at -0.25 ns
-  (`runs/r05_second_rtl_round.rst`).
+- Placed setup on `clk_core` is -0.120 ns (12 endpoints, `runs/r06_rebuffer_chains.rst`), within the trial
+  target but not yet met; sign-off needs it met after routing.
 - Mutants: 24 of 30 caught against 26 needed; the survivors are listed in `signoff/pending`.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).

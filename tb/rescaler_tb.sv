@@ -1475,6 +1475,17 @@ module rescaler_tb;
       reg_check(OVERRUN);
     end
 
+    // a row of 255 under a step of 0x1001 leaves the row sum at 255 modulo 256 in every pixel, so a one in
+    // the lowest bit of a bottom-row product carries into the truncated sum and moves the pixel
+    note("bottom row of every pair on the truncation boundary");
+    for (int a = 44 * 32; a < 45 * 32; a++) link_push(a, '1);
+    link_wait_landed();
+    clear_set(set);
+    set[0] = window(1, 0, 1280, 0, 2, 'h0_E7FE, 'h2A_8000, 'h0_1001, 'h2_8000);
+    write_set(set);
+    commit();
+    lines(0, 2, 1295);
+
     // every low bit of the edge products matters to the truncation when the fractions are irregular
     note("irregular fractions in every weight, and a second frame of the same set without a commit");
     for (int w = 0; w < WINDOWS; w++)
@@ -2039,6 +2050,28 @@ module rescaler_tb;
     write_set(a);
     commit();
     lines(0, 2, 1295);
+
+    // scan_en stays low, because a shift would move the bank enables through the chains of a netlist
+    note("scan_mode raised and dropped inside a reset of all three domains");
+    stream_words(40);
+    target_edge = core_edge + 4;
+    strobe_at(target_edge, 2);
+    wait_edge(target_edge + 400);
+    #1.1;
+    reset_assert(1'b1, 1'b1, 1'b1);
+    #100.0;
+    scan_mode = 1'b1;
+    #200.0;
+    scan_mode = 1'b0;
+    #300.0;
+    reset_release(1'b1, 1'b1, 1'b1);
+    wait_reset_done();
+    link_wait_idle();
+    resolve_uncertain();
+    check_registers();
+    write_set(a);
+    commit();
+    lines(0, 1, 1295);
   endtask
 
   // random traffic, then resets at random times

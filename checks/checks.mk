@@ -1,0 +1,64 @@
+CHECK_DATABASE ?= $(BUILD)/final.odb
+CHECK_OUT ?= $(BUILD)/checks
+CHECK_SPEF ?=
+UNBUILT_DATABASE ?= $(BUILD)/place.odb
+BROKEN_CHAIN ?= 3
+
+.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
+
+# a check judges the database as it stands, and builds none
+scan_shift = OPENROAD="$(OPENROAD)" THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) checks/scan_shift.sh
+
+# shift-mode simulation of every scan chain in the database's netlist
+check-scan-shift:
+	$(scan_shift) $(CHECK_DATABASE) $(CHECK_OUT)/scan_shift
+
+# the same simulation must fail on the broken chain, and on no other
+check-scan-shift-bad:
+	@mkdir -p $(CHECK_OUT)
+	@log=$(CHECK_OUT)/scan_shift_bad.log; \
+	if $(scan_shift) $(CHECK_DATABASE) $(CHECK_OUT)/scan_shift_bad $(BROKEN_CHAIN) > $$log 2>&1; then \
+		cat $$log; echo "the scan simulation accepted a broken chain"; exit 1; \
+	elif [ "$$(grep -c '^chain .*FAIL$$' $$log)" = 1 ] && grep -q '^chain $(BROKEN_CHAIN): .*FAIL$$' $$log \
+		&& [ "$$(tail -n 1 $$log)" = "SCAN FAIL" ]; then \
+		grep -E '^(broken|chain $(BROKEN_CHAIN):|SCAN)' $$log; \
+		echo "the scan simulation rejected the broken chain, as it must"; \
+	else \
+		cat $$log; echo "the scan simulation failed, but not on the broken chain alone"; exit 1; \
+	fi
+
+# clock arrivals, skew and utilization against the limits in the block's setup
+clock_report = CHECK_DATABASE=$(1) CHECK_REPORT=$(CHECK_OUT)/$(2).rpt BUILD_DIR=$(CHECK_OUT) \
+	$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) $(3) $(OPENROAD) checks/clock_report.tcl > $(CHECK_OUT)/$(2).log 2>&1
+
+check-clocks:
+	@mkdir -p $(CHECK_OUT)
+	@if $(call clock_report,$(CHECK_DATABASE),clock_report) \
+		&& [ "$$(tail -n 1 $(CHECK_OUT)/clock_report.rpt)" = "CLOCKS PASS" ]; then \
+		cat $(CHECK_OUT)/clock_report.rpt; \
+	else \
+		tail -n 30 $(CHECK_OUT)/clock_report.log; exit 1; \
+	fi
+
+# the report must reject limits lowered below the database's figures, and a database without a clock tree
+check-clocks-bad:
+	@mkdir -p $(CHECK_OUT)
+	@if $(call clock_report,$(CHECK_DATABASE),clock_report_low_limits,CHECK_CLOCK_SKEW_MAX=0.01 \
+		CHECK_CLOCK_LATENCY_MAX=0.1 CHECK_UTILIZATION_MAX=0.1); then \
+		cat $(CHECK_OUT)/clock_report_low_limits.log; echo "the clock report accepted lowered limits"; exit 1; \
+	elif grep -q '^clocks: .* skew .* over the limit' $(CHECK_OUT)/clock_report_low_limits.log \
+		&& grep -q '^clocks: .* latency .* over the limit' $(CHECK_OUT)/clock_report_low_limits.log \
+		&& grep -q '^clocks: utilization .* over the limit' $(CHECK_OUT)/clock_report_low_limits.log; then \
+		grep -E '^(clocks:|CLOCKS)' $(CHECK_OUT)/clock_report_low_limits.log; \
+		echo "the clock report rejected the lowered limits, as it must"; \
+	else \
+		tail -n 30 $(CHECK_OUT)/clock_report_low_limits.log; echo "the clock report failed for another reason"; exit 1; \
+	fi
+	@if $(call clock_report,$(UNBUILT_DATABASE),clock_report_unbuilt); then \
+		cat $(CHECK_OUT)/clock_report_unbuilt.log; echo "the clock report accepted a database without a tree"; exit 1; \
+	elif grep -q '^clocks: .* has no tree' $(CHECK_OUT)/clock_report_unbuilt.log; then \
+		grep -E '^clocks: .* has no tree|^CLOCKS' $(CHECK_OUT)/clock_report_unbuilt.log; \
+		echo "the clock report rejected a database without a tree, as it must"; \
+	else \
+		tail -n 30 $(CHECK_OUT)/clock_report_unbuilt.log; echo "the clock report failed for another reason"; exit 1; \
+	fi

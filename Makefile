@@ -12,10 +12,11 @@ export RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.lo
 YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 BLOCK_SETUP := flow/$(BLOCK)/setup.tcl
+MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 FLOW_COMMON := flow/kit.tcl flow/common.tcl $(BLOCK_SETUP)
 SDC := constraints/$(BLOCK).sdc
 
-.PHONY: ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
+.PHONY: global-route final views check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -127,16 +128,84 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 
 cts: $(BUILD)/cts.odb
 
-route gds signoff:
-	@echo "$@: this stage is not written yet"; exit 1
+# global route with repair and antenna diodes, then detailed route and fill
+$(BUILD)/global_route.hash: $(BUILD)/cts.odb flow/global_route.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/global_route.odb: $(BUILD)/global_route.hash
+	$(call run_stage,global_route,$(OPENROAD) -log $(BUILD)/global_route.log flow/global_route.tcl)
+	@cat $(BUILD)/global_route_timing.rpt
+
+global-route: $(BUILD)/global_route.odb
+
+$(BUILD)/route.hash: $(BUILD)/global_route.odb flow/route.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/route.odb: $(BUILD)/route.hash
+	$(call run_stage,route,$(OPENROAD) -log $(BUILD)/route.log flow/route.tcl)
+	@grep -h "Total number of violations\|antenna" $(BUILD)/route.log | tail -n 4
+
+route: $(BUILD)/route.odb
+
+# the final database, its DEF and netlists, and the GDS with the kit's layouts merged in
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+	$(call run_stage,final,$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl)
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/final_boxes.txt $(BUILD)/final.png
+
+GDS_LAYOUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(macro).gds)
+GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+	$(call run_stage,gds,klayout -b -r scripts/stream_gds.py -rd design_def=$(BUILD)/final.def -rd top=$(BLOCK) -rd out_gds=$@ -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)")
+	@tail -n 1 $(BUILD)/gds.out
+
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# hand-off views: abstract, timing models and parasitics, one corner a session
+VIEW_CORNERS := slow typical fast
+$(BUILD)/views/$(BLOCK).%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(BUILD)/views
+	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(BLOCK).$(corner).lib) $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(SDC) $(BUILD)/views/
+	@ls $(BUILD)/views
+
+# the TopMetal2 check on the final layout
+check-topmetal2: $(BUILD)/final.gds
+	$(PYTHON_EXE) checks/topmetal2_check.py $(BUILD)/final.gds
+
+# the feed points of the drop analysis follow the straps of the floorplan
+check-feed-points: $(BUILD)/floorplan.odb
+	FEED_DATABASE=$(BUILD)/floorplan.odb FEED_OUTPUT=$(BUILD)/$(BLOCK).power.toml $(OPENROAD) scripts/feed_points.tcl
+	@cmp $(BUILD)/$(BLOCK).power.toml signoff/$(BLOCK).power.toml \
+		|| { echo "signoff/$(BLOCK).power.toml is stale: regenerate it with scripts/feed_points.tcl"; exit 1; }
+
+# the whole sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
+OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 check-topmetal2-bad \
+	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) --out build/signoff/$(BLOCK) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(BUILD)/final.odb > $(BUILD)/$$check.log 2>&1; then \
+			echo "$$check: pass"; \
+		else \
+			tail -n 5 $(BUILD)/$$check.log; echo "$$check: FAIL"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
+include checks/checks.mk
+
 # continuous integration: the bench, its mutants, the flow through global placement on the designed floorplan,
 # the early sign-off of that database, and the floorplan and constraint checks with their bad inputs
 ci:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants -j $(THREADS) --out build/ci/function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
 	$(MAKE) global-place
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/global_place.odb -j $(THREADS) --out build/ci/early
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -88,9 +88,9 @@ foreach {clock period chains} [list clk_core $core_period {0 1 2 3 4 5} clk_axi 
         port_delay output $clock [expr {0.4 * $period}] [get_ports "scan_out\[$chain\]"]
     }
 }
-# raw resets, each with its own domain's clock, bounded again below
-port_delay input clk_core [expr {0.4 * $core_period}] [get_ports rst_core_n]
-port_delay input clk_axi [expr {0.4 * $axi_period}] [get_ports rst_axi_n]
+# raw resets, bounded again below in the functional modes. rst_axi_n counts from clk_core, whose period is the
+# shorter of the related pair: 40% of the clk_axi period and the mean tree arrival would leave nothing of the bound
+port_delay input clk_core [expr {0.4 * $core_period}] [get_ports {rst_core_n rst_axi_n}]
 port_delay input clk_wr [expr {0.4 * $wr_period}] [get_ports rst_wr_n]
 
 if {$sdc_mode eq "implement"} {
@@ -103,10 +103,13 @@ if {$sdc_mode eq "implement"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# the raw resets are asynchronous and reach only reset synchronizers, so they are bounded, not timed
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
-# no hold check on a raw reset, since the synchronizer absorbs its timing
-set_false_path -hold -from $reset_ports
+# the raw resets are asynchronous and reach only reset synchronizers, so they are bounded, not timed. In shift
+# mode the synchronizers are bypassed and the tester drives the resets as timed inputs.
+if {!$shift} {
+    set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+    # no hold check on a raw reset, since the synchronizer absorbs its timing
+    set_false_path -hold -from $reset_ports
+}
 
 # clk_wr and clk_core are asynchronous and meet only at the synchronizers and the Gray-coded write FIFO,
 # so the crossing is bounded to one core period

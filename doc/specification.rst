@@ -331,6 +331,13 @@ east        4          7       phase 3, MX
 The farthest read register is at the outer end of a channel, about 1,400 um along it and 250 um across from
 the middle of the spine, so the aligner cycle carries some 1,650 um of wire.
 
+No cell is placed in the 40 um strips between the columns and the west and east core edges, nor in the 30 um
+gaps between back-to-back pairs, because a cell there can reach the rest of the block only across a macro,
+where Metal2 to Metal4 are blocked. A channel holds its banks' address, data and read registers, about
+25,000 um\ :sup:`2` of its 70,600 um\ :sup:`2`, so placement is capped at 40% density there. Without the cap, the
+placer filled the lower channels with spine logic, and the trial global route overflowed at their mouths and
+across the macros beside them.
+
 Power grid
 ----------
 
@@ -355,3 +362,18 @@ pins in the channels and the registers beside them with the least skew between a
 Clock gates (sg13g2_slgcp_1 with the test enable) switch off the render pipeline from the aligner to the output
 register when no line is rendering, each window's pending descriptors between writes, and the active
 descriptors except at a commit's application.
+
+The tree builder balances each clock on its own, and gives the ``clk_core`` registers a mean insertion delay of
+about 3.6 ns at the slow corner against 1.8 ns for ``clk_axi``. Because the two are timed as related, delay
+cells are added at the ``clk_axi`` root until the mean arrivals meet at the fast corner, where the hold checks
+between them lie. The cells slow down more than the tree at the slow corner, so ``clk_axi`` may arrive up to
+0.3 ns after ``clk_core`` there, which the paths from ``clk_axi`` to ``clk_core`` can spare.
+
+The SRAM read (6.9 ns from A_CLK to A_DOUT at the slow corner) is the longest path into a register. Each
+macro's A_CLK is therefore connected higher up its branch of the tree, so that it leads the mean register
+arrival by 0.5 ns. The address and write data paths into the macros, which have several nanoseconds to spare,
+give up that time.
+
+The clock trees are judged on the final layout against these targets at the slow corner: a skew of at most
+0.60 ns between the registers of one clock (the macros lead on purpose and are reported apart), an insertion
+delay of at most 4.5 ns, and a final utilization of at most 70% including the macros.

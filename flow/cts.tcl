@@ -14,9 +14,128 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -macro_clustering_size $cts_cluster_size
+    -macro_clustering_size $cts_cluster_size {*}$cts_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
+detailed_placement
+
+# the tree builder balances each clock alone, so a clock timed against another gets delay at its root until the
+# mean arrivals at their registers meet
+proc mean_register_arrival {clock property} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks $clock]] -filter is_clock] {
+        set arrival [get_property $pin $property]
+        if {$arrival ne "-INF" && $arrival ne "INF"} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+proc balance_root {reference clock} {
+    set index 0
+    while 1 {
+        estimate_parasitics -placement
+        set gap [expr {[mean_register_arrival $reference arrival_max_rise] - [mean_register_arrival $clock arrival_max_rise]}]
+        set fast_gap [expr {[mean_register_arrival $reference arrival_min_rise] - [mean_register_arrival $clock arrival_min_rise]}]
+        puts [format "clock balance: %s trails %s by %.3f ns slow, %.3f ns fast, after %d root cells" \
+            $clock $reference $gap $fast_gap $index]
+        if {$fast_gap < $::clock_balance_tolerance || $gap < -$::clock_balance_slow_lead || $index >= 40} {
+            break
+        }
+        set cell [expr {$fast_gap > $::clock_balance_coarse ? $::clock_balance_coarse_cell : $::clock_balance_fine_cell}]
+        set port [[ord::get_db_block] findBTerm $clock]
+        set box [[lindex [$port getBPins] 0] getBBox]
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -buffer_name ${clock}_balance_$index \
+            -net_name ${clock}_balance_net_$index -location [list [um [$box xCenter]] [um [expr {[$box yMax] + 2000}]]]
+        incr index
+    }
+}
+foreach {reference clock} $balanced_clocks {
+    balance_root $reference $clock
+}
+
+# the macros' read paths bind, and the tree gives the macros the same arrival as their read registers: each macro
+# clock pin moves up its branch to the deepest tree cell whose output leads the clock's mean register arrival by
+# the set lead, and the cells left without a load go
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set inputs {}
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend inputs $pin
+                }
+            }
+            set master [[$inst getMaster] getName]
+            foreach pattern $::tree_cells {
+                if {[llength $inputs] == 1 && [string match $pattern $master]} {
+                    return [list $iterm [lindex $inputs 0]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc remove_unloaded_tree_cells {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [tree_driver $net]
+        if {![llength $driver]} {
+            return
+        }
+        set inst [[lindex $driver 0] getInst]
+        set upper [[lindex $driver 1] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upper
+    }
+}
+
+proc advance_macro_clock {iterm clock lead} {
+    set target [expr {[mean_register_arrival $clock arrival_max_rise] - $lead}]
+    set net [$iterm getNet]
+    set chosen NULL
+    while 1 {
+        set driver [tree_driver $net]
+        if {![llength $driver]} {
+            break
+        }
+        set output [lindex $driver 0]
+        set arrival [get_property [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]] arrival_max_rise]
+        set chosen $net
+        if {$arrival <= $target} {
+            break
+        }
+        set net [[lindex $driver 1] getNet]
+    }
+    set old [$iterm getNet]
+    if {$chosen eq "NULL" || $chosen eq $old} {
+        return
+    }
+    $iterm disconnect
+    $iterm connect $chosen
+    remove_unloaded_tree_cells $old
+}
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach name $cts_macro_clock_pins {
+            advance_macro_clock [$inst findITerm $name] clk_core $macro_clock_lead
+        }
+    }
+}
+estimate_parasitics -placement
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [get_pins [$inst getName]/[lindex $cts_macro_clock_pins 0]]
+        puts [format "macro clock: %s arrives at %.3f ns, registers at %.3f ns on average" [$inst getName] \
+            [get_property $pin arrival_max_rise] [mean_register_arrival clk_core arrival_max_rise]]
+    }
+}
 detailed_placement
 
 # the port delays follow the built tree: the SDC is read again, now against the mean clock arrival

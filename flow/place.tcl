@@ -15,6 +15,11 @@ if {[file exists [file join $block_dir place.tcl]]} {
     source [file join $block_dir place.tcl]
 }
 global_placement -density $place_density -pad_left 1 -pad_right 1
+if {[info exists global_placement_blockages]} {
+    foreach blockage $global_placement_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+}
 
 stitch_scan_chains $scan_band
 global_connect

@@ -18,7 +18,12 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 8    0db07c1      cts        -1.389       -455.0    +0.027        --            --        2     1.429         First clock tree
 9    03b613f      placement  -2.296       -2.8      +0.029        --            --        2     1.254         Second RTL round
 10   03b613f      cts        -1.555       -47.1     -0.070        --            --        2     --            Second RTL round
-11   121132a      placement  -0.120       -0.3      +0.029        --            --        2     1.253         Rebuffer chains
+11   121132a      placement  -0.120       -0.3      +0.029        1,366 (b)     --        2     1.253         Rebuffer chains
+12   121132a      cts        -1.555       -45.5     -0.070        --            --        2     --            Related clock trees
+13   this round   cts        -0.290       -0.6      +0.028        --            --        2     --            Related clock trees
+14   this round   placement  -0.006       -0.02     +0.030        --            --        2     1.252         Channel density
+15   this round   cts        -0.163       -0.4      +0.027        --            --        2     --            Channel density
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
+(b) trial global route of the placed database (``make congestion``), which led to the keep-outs of run 14.

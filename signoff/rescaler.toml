@@ -1,6 +1,8 @@
-include = "signoff/rescaler.limits.toml"
+include = ["signoff/rescaler.limits.toml", "signoff/rescaler.power.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axi"]]
+# about 90,000 placed cells, so every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/rescaler/synth.v"

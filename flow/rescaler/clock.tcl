@@ -7,5 +7,19 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
-# the macros' A_CLK pins join the register tree, so that each bank and its read registers share a branch
+# each macro's A_CLK leads the registers by about two tree stages, which the read path takes from the address
+# path, since the address path has time to spare
 set cts_macro_clock_pins A_CLK
+set macro_clock_lead 0.5
+set tree_cells {sg13g2_buf_* sg13g2_dlygate*}
+set cts_options {}
+
+# clk_axi is timed against clk_core, so its tree takes delay cells at the root until the two mean arrivals meet
+# at the fast corner, where the hold checks between them lie. The cells slow down more than the tree at the slow
+# corner, so clk_axi may end up about 0.3 ns behind there, which the paths from clk_axi to clk_core can spare.
+set balanced_clocks {clk_core clk_axi}
+set clock_balance_coarse 0.45
+set clock_balance_coarse_cell sg13g2_dlygate4sd3_1
+set clock_balance_fine_cell sg13g2_buf_4
+set clock_balance_tolerance 0.03
+set clock_balance_slow_lead 0.25

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] common.tcl]
+set stage global_route
+
+read_physical_views
+read_timing_views
+read_db [file join $out cts.odb]
+set ::clock_tree_built 1
+read_constraints implement
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+source [file join $block_dir route.tcl]
+
+# global route, which must leave no overflow
+proc route_globally {report} {
+    if {[catch {global_route -congestion_iterations 100 -congestion_report_file $report -verbose} message]} {
+        fail "global route: $message (congestion in $report)"
+    }
+}
+pin_access
+route_globally [file join $out global_route_congestion.rpt]
+estimate_parasitics -global_routing
+report_slack
+
+# repair on the routed estimate: slew and load first, then setup at the slow corner and hold at the fast one
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $out global_route_repair_congestion.rpt]
+estimate_parasitics -global_routing
+
+# antenna diodes on the global routes
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+
+check_cells_placed
+check_macros
+check_supplies
+check_constraints
+report_slack
+report_cells
+write_guides [file join $out global_route.guide]
+save_stage

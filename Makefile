@@ -185,9 +185,10 @@ check-feed-points: $(BUILD)/floorplan.odb
 # the whole sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
 OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 check-topmetal2-bad \
 	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) --out build/signoff/$(BLOCK) || status=1; \
+	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(BUILD)/final.odb > $(BUILD)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \

@@ -20,9 +20,12 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 10   03b613f      cts        -1.555       -47.1     -0.070        --            --        2     --            Second RTL round
 11   121132a      placement  -0.120       -0.3      +0.029        1,366 (b)     --        2     1.253         Rebuffer chains
 12   121132a      cts        -1.555       -45.5     -0.070        --            --        2     --            Related clock trees
-13   this round   cts        -0.290       -0.6      +0.028        --            --        2     --            Related clock trees
-14   this round   placement  -0.006       -0.02     +0.030        --            --        2     1.252         Channel density
-15   this round   cts        -0.163       -0.4      +0.027        --            --        2     --            Channel density
+13   1fa3616      cts        -0.290       -0.6      +0.028        --            --        2     --            Related clock trees
+14   1fa3616      placement  -0.006       -0.02     +0.030        --            --        2     1.252         Channel density
+15   1fa3616      cts        -0.163       -0.4      +0.027        --            --        2     --            Channel density
+16   1fa3616      global rt  --           --        --            120           --        2     --            Global route
+17   1fa3616      global rt  --           --        --            66            --        2     --            Global route
+18   next         global rt  -0.061       -0.6      -0.001        0             --        2     1.428         Global route
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

@@ -1,11 +1,14 @@
-# global routing capacity per layer: Metal2 carries the pin access of cells and macros
+# global routing capacity per layer: Metal2 carries the pin access of cells and macros. Metal3 and Metal5 keep
+# room for the wires that leave the east lower channel at its spine end, where 120 overflows remained with 0.50
+# and 0.15, and 66 with 0.40 and 0.15.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 set_routing_layers -signal $signal_layers -clock Metal3-Metal5
 
 # antenna repair keeps a margin on the ratio, since the router's final wires run longer than the guides
 set antenna_margin 30
 set route_iterations 64
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set global_route_overflow_limit 0

@@ -16,7 +16,7 @@ MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 FLOW_COMMON := flow/kit.tcl flow/common.tcl $(BLOCK_SETUP)
 SDC := constraints/$(BLOCK).sdc
 
-.PHONY: global-route final views check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
+.PHONY: global-route eco final views check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,6 +147,17 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 route: $(BUILD)/route.odb
 
+# repair on extracted parasitics of the routed database, with only the touched nets routed again; its runs have
+# not yet routed clean, so the final database is still taken from the route stage
+$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(hash_inputs)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call run_stage,eco,$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl)
+	@cat $(BUILD)/eco_before_timing.rpt $(BUILD)/eco_timing.rpt
+
+eco: $(BUILD)/eco.odb
+
 # the final database, its DEF and netlists, and the GDS with the kit's layouts merged in
 $(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
 	$(call run_stage,final,$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl)
@@ -158,6 +169,7 @@ GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 	$(call run_stage,gds,klayout -b -r scripts/stream_gds.py -rd design_def=$(BUILD)/final.def -rd top=$(BLOCK) -rd out_gds=$@ -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)")
 	@tail -n 1 $(BUILD)/gds.out
+	klayout -zz -r scripts/layout_picture.py -rd gds=$@ -rd png=$(BUILD)/final_gds.png
 
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -169,7 +181,9 @@ $(BUILD)/views/$(BLOCK).%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
 	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(BLOCK).$(corner).lib) $(BUILD)/final.gds
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(SDC) $(BUILD)/views/
+	cp $(BUILD)/final.gds $(BUILD)/views/$(BLOCK).gds
+	cp $(BUILD)/final.v $(BUILD)/views/$(BLOCK).v
+	cp $(SDC) $(BUILD)/views/$(BLOCK).sdc
 	@ls $(BUILD)/views
 
 # the TopMetal2 check on the final layout
@@ -190,7 +204,8 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(BUILD)/final.odb > $(BUILD)/$$check.log 2>&1; then \
+		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(BUILD)/final.odb \
+			CHECK_SPEF=build/signoff/$(BLOCK)/parasitics/slow_1p08V_125C.spef > $(BUILD)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
 			tail -n 5 $(BUILD)/$$check.log; echo "$$check: FAIL"; status=1; \

@@ -34,9 +34,11 @@ set_timing_derate -late 1.05
 
 # test mode
 if {$sdc_mode eq "shift"} {
-    # shift mode bypasses the reset synchronizers, opens the clock gates and selects the scan inputs
+    # shift mode bypasses the reset synchronizers, opens the clock gates and selects the scan inputs, and the
+    # tester holds the resets released while the chains shift
     set_case_analysis 1 [get_ports scan_mode]
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports {rst_core_n rst_axi_n rst_wr_n}]
 } else {
     # functional mode holds scan_mode low, and scan_en too except in the flow's own view
     set_case_analysis 0 [get_ports scan_mode]
@@ -103,8 +105,7 @@ if {$sdc_mode eq "implement"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# the raw resets are asynchronous and reach only reset synchronizers, so they are bounded, not timed. In shift
-# mode the synchronizers are bypassed and the tester drives the resets as timed inputs.
+# the raw resets are asynchronous and reach only reset synchronizers, so they are bounded, not timed
 if {!$shift} {
     set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
     # no hold check on a raw reset, since the synchronizer absorbs its timing

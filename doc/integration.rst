@@ -75,17 +75,21 @@ chip grid above the block.
 Hand-off views
 --------------
 
-The views below are written from the final routed database. Until that database exists, none of them is
-delivered.
+``make views`` writes the views below from the final routed database into ``build/rescaler/views``. Each timing
+view and each SPEF is written in a session that loads only its own corner, so that the fast view never takes
+the slow corner's clock-to-output.
 
-==============================================================================================  ====================================================================
-View                                                                                            Use
-==============================================================================================  ====================================================================
-GDS                                                                                             the layout, streamed from the final database
-LEF abstract                                                                                    outline, pins and obstructions for the chip's placement and routing
-Liberty (slow, typical, fast) timing of the ports, each written in a session of its own corner
-Netlist                                                                                         the final netlist, with the scan chains
-SPEF                                                                                            extracted parasitics at each corner
-SDC                                                                                             the block's constraints by mode (``func`` and ``shift``)
-Memory map                                                                                      the Rescaler memory map document
-==============================================================================================  ====================================================================
+=================================  ==========================================================================
+View                               Contents
+=================================  ==========================================================================
+``rescaler.gds``                   the layout, streamed from the final database with the kit's cell and SRAM
+                                   layouts merged in
+``rescaler.lef``                   outline, pins and obstructions for the chip's placement and routing
+``rescaler.slow.lib``,             timing of the ports at the slow, typical and fast corners
+``rescaler.typical.lib``,
+``rescaler.fast.lib``
+``rescaler.v``                     the final netlist, with the scan chains
+``rescaler.slow.spef`` and others  parasitics extracted with the kit's rules at each corner
+``rescaler.sdc``                   the block's constraints by mode (``func`` and ``shift``)
+memory map                         the Rescaler memory map document
+=================================  ==========================================================================

@@ -46,11 +46,6 @@ from = ["rst_core_n", "rst_axi_n", "rst_wr_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, released through two-flop synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n", "rst_wr_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly"
 
 [[crossing]]
 scheme = "static"
@@ -62,3 +57,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by placement"
+
+# register fields and responses that the interface leaves fixed
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register field lies above bit 26"
+
+# over 10,000 cells, as at a release: the kit's extra rules are left out of the DRC run
+[decks]
+extra_rules = false

@@ -89,7 +89,7 @@ View                               Contents
 ``rescaler.typical.lib``,
 ``rescaler.fast.lib``
 ``rescaler.v``                     the final netlist, with the scan chains
-``rescaler.slow.spef`` and others  parasitics extracted with the kit's rules at each corner
+``rescaler.slow.spef`` and others  parasitics extracted with the kit's nominal rules, the same at each corner
 ``rescaler.sdc``                   the block's constraints by mode (``func`` and ``shift``)
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================

@@ -1,9 +1,11 @@
 Runs
 ====
 
-One row per run that decided something. Slack is at the slow corner (1.08 V, 125 C, 5% derate, placement
-parasitics) for ``clk_core``, hold at the fast corner; area is the placed standard-cell area without the
-macros. Global-route overflow and DRC counts are given once the stage is reached.
+One row per run that decided something. Slack is at the slow corner (1.08 V, 125 C, 5% derate) for ``clk_core``,
+hold at the fast corner, on placement parasitics up to the clock tree, on global routes at the global route, and
+on extracted parasitics at sign-off; area is the standard-cell area without the macros. Global-route overflow
+and DRC counts are given once the stage is reached. Run 19 is the layout of the route stage (flow of commit
+a4894b9) judged with the sign-off configuration of commit d1f35f9.
 
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      DRC       SPAN  Cells (mm2)   Record
@@ -25,7 +27,9 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 15   1fa3616      cts        -0.163       -0.4      +0.027        --            --        2     --            Channel density
 16   1fa3616      global rt  --           --        --            120           --        2     --            Global route
 17   1fa3616      global rt  --           --        --            66            --        2     --            Global route
-18   next         global rt  -0.061       -0.6      -0.001        0             --        2     1.428         Global route
+18   a4894b9      global rt  -0.061       -0.6      -0.001        0             --        2     1.428         Global route
+19   d1f35f9      sign-off   -0.457       -8.5      -0.110        0             0         2     1.428         First sign-off run
+20   d1f35f9      eco        --           --        --            --            --        2     --            ECO attempts
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

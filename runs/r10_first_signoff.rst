@@ -44,3 +44,32 @@ Diagnosis and fixes, in the order they were made:
   and routes only the nets whose pins moved, changed or were split, and every net of a macro pin or a port.
 - The clock-pin slew misses only at the typical corner. All 26 pins read exactly 277.78 ps there, while the same
   pins pass at the slow and fast corners. This was not explained in this run.
+
+The same layout was judged again with the configuration of commit d1f35f9 (5 and 6 jobs, about 45 minutes
+each). Structure and crossings now pass, shift-mode setup passes, and the main DRC decks report no marker::
+
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  slack        23 of 30 items passed
+    FAIL  clocks       20 of 22 items passed
+    SIGNOFF OPEN rescaler (not signed off): 26 passed; open: slack, clocks, electrical
+
+=====================================  ============================  ============================
+Figure                                 slow / typical / fast, func   slow / typical / fast, shift
+=====================================  ============================  ============================
+setup slack (ns)                       -0.457 / +1.660 / +2.605      +5.462 / +6.478 / +7.040
+hold slack (ns)                        -0.135 / -0.100 / -0.110      -0.135 / -0.100 / -0.110
+=====================================  ============================  ============================
+
+Other figures: power 53.1 mW on the workload (clock 29.7 mW), static drop 1.22 mV (0.10%) on VDD and 1.19 mV on
+VSS with the feed points of a 100 um TopMetal2 grid, clock skew 0.570 ns, port skew 0.174 ns, 5.40 m of signal
+wire and 597,490 vias, 92,156 placed cells, 62.1% utilization with the macros. The own checks of
+``make signoff`` passed, each with its bad input rejected: scan shift through all eight chains (8,051 flops),
+the clock report on the extracted slow-corner parasitics (``clk_core`` skew 0.570 ns, insertion up to 3.44 ns),
+the reset X simulation, the TopMetal2 check and the feed points.
+
+The worst setup path (``runs/r10_excerpts.txt``) starts at the window aligner's ``phase_index`` register and
+crosses eight levels of ``sg13g2_buf_1`` and ``sg13g2_buf_2`` fanout buffers, with slews of 0.4 to 0.5 ns, on
+its way to the 256 row-rotate multiplexers. Stronger drivers, or copies of the register near each group of
+multiplexers, are the next fix; neither was made in this run.

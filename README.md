@@ -15,10 +15,12 @@ in `signoff/pending` with their figures (see Status).
 ## Targets and measured results
 
 Layout figures are from run 19 of `runs/index.rst`: the layout of the route stage (flow of commit a4894b9),
-judged by `signoff run signoff/rescaler.toml` with the configuration of commit d1f35f9, which gave
-"SIGNOFF OPEN rescaler (not signed off): 26 passed; open: slack, clocks, electrical", and by the own checks of `make signoff`. The two parts were run one after the other in the
-working build folder, not as one `make signoff` from a clean checkout. `runs/signoff.csv`, written by that run's
-`--record`, holds the recorded figures and `runs/r10_first_signoff.rst` the reports. Placed figures are from run 14 (commit 1fa3616).
+judged by `signoff run signoff/rescaler.toml` with the configuration of commit d1f35f9 and the pending rows of
+commit 5fa04cc, which gave "SIGNOFF OPEN rescaler (not signed off): 26 passed; open: slack, clocks,
+electrical", and by the own checks of `make signoff`. The two parts were run one after the other in the working
+build folder, not as one `make signoff` from a clean checkout. `runs/signoff.csv`, written by that run's
+`--record`, holds the recorded figures, and `runs/r10_first_signoff.rst` the reports. Placed figures are from
+run 14 (commit 1fa3616).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|

@@ -47,7 +47,7 @@ run 14 (commit 1fa3616).
 | Static IR drop, VDD and VSS | <= 3% | 1.22 mV (0.10%) on VDD, 1.19 mV on VSS, fed at a 100 um TopMetal2 grid | run 19 |
 | Power, workload at 115 MHz | reported | 53.1 mW (clock 29.7, sequential 18.3, combinational 2.3, macros 2.75 from their Liberty views, leakage 0.02) | run 19 |
 | TopMetal2 shapes (own check) | none | none | run 19 |
-| Cells | about 31,000 (limit 62,000 in the locked size) | 72,858 synthesized without ABC's buffers; 92,097 after global-route repair | runs 9 and 18 |
+| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 92,156 placed | run 19; run 9 |
 | Utilization, final, with the macros | <= 70% | 62.1% | run 19 |
 | Core | 2:1 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um | run 19 |
 

@@ -119,7 +119,7 @@ check-constraints-bad: $(BUILD)/$(CHECK_STAGE).odb
 	done
 
 # clock trees, with the SDC read again against the built tree, and repair after it
-$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC) FORCE
+$(BUILD)/cts.hash: $(BUILD)/place.odb flow/cts.tcl flow/repair.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(SDC) FORCE
 	$(hash_inputs)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
@@ -129,7 +129,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 cts: $(BUILD)/cts.odb
 
 # global route with repair and antenna diodes, then detailed route and fill
-$(BUILD)/global_route.hash: $(BUILD)/cts.odb flow/global_route.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
+$(BUILD)/global_route.hash: $(BUILD)/cts.odb flow/global_route.tcl flow/repair.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
 	$(hash_inputs)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.hash

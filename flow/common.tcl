@@ -31,8 +31,56 @@ proc read_timing_views {} {
     }
 }
 
+# wire parasitics of the estimates, corner by corner. The platform's figures are nominal, while sign-off extracts
+# the slow corner with the maximum and the fast corner with the minimum capacitance (its parasitics report: 1.12
+# and 0.88 times the kit's nominal rules), so each corner's capacitance is scaled alike. Clock nets route on
+# Metal3 to Metal5 and are estimated with the figures of the clock wire layer. With the platform's clock figure, the
+# estimate at the slow corner put the render and descriptor branches 0.38 and 0.27 ns later than sign-off's extracted
+# arrivals on run 19's layout, and the tree builder had balanced the branches on that estimate; with Metal4's figures
+# every branch's mean came within 0.08 ns of sign-off's.
 proc set_wire_parasitics {} {
-    source [file join $::platform_dir setRC.tcl]
+    set file [file join $::platform_dir setRC.tcl]
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set layers {}
+    set vias {}
+    set signal {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line - layer r c]} {
+            dict set layers $layer [list $r $c]
+        } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line - via r]} {
+            dict set vias $via $r
+        } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line - r c]} {
+            set signal [list $r $c]
+        } elseif {[regexp {^\s*set_wire_rc\s+-clock\s} $line]} {
+            # replaced by the clock wire layer's figures below
+        } elseif {[regexp {^\s*set_} $line]} {
+            fail "wire parasitics: unparsed line in $file: $line"
+        }
+    }
+    if {![dict exists $layers $::clock_wire_layer] || ![llength $signal] || ![dict size $vias]} {
+        fail "wire parasitics: $file lacks the figures of $::clock_wire_layer, the signal wires or the vias"
+    }
+    foreach corner $::corners {
+        if {![dict exists $::wire_capacitance_scale $corner]} {
+            fail "wire parasitics: no capacitance scale for corner $corner"
+        }
+        set scale [dict get $::wire_capacitance_scale $corner]
+        dict for {layer rc} $layers {
+            lassign $rc r c
+            set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        }
+        dict for {via r} $vias {
+            set_layer_rc -corner $corner -via $via -resistance $r
+        }
+        lassign $signal r c
+        set_wire_rc -corner $corner -signal -resistance $r -capacitance [expr {$c * $scale}]
+        lassign [dict get $layers $::clock_wire_layer] r c
+        set_wire_rc -corner $corner -clock -resistance $r -capacitance [expr {$c * $scale}]
+        puts [format "wire parasitics: %s corner, capacitance times %.2f, clock wires as %s" $corner $scale \
+            $::clock_wire_layer]
+    }
 }
 
 # every pattern of a get_* must match something: OpenSTA only warns, and drops the pattern
@@ -294,4 +342,82 @@ proc write_boxes {path} {
         }
     }
     close $handle
+}
+
+# each SRAM signal pin gets a buffer of its own beside the pin: the pins face a channel, and wires that reach them
+# from elsewhere detour round the macros, which the estimates of repair do not see (run 19: 1.7 to 3 times the
+# estimated capacitance on the data pins' nets, and slew and load over the SRAM limits). A pin counts as buffered
+# while its net joins it to one cell within the set reach, so the stages call this again after their repairs, which
+# may remove or split such a buffer. Nets that a tie cell holds and the pins listed as unbuffered are left alone.
+proc buffer_macro_pins {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::macro_pin_buffer_reach * $dbu)}]
+    set offset [expr {$::macro_halo + $::macro_pin_buffer_gap}]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin_name [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $pin_name in $::macro_unbuffered_pins} {
+                continue
+            }
+            if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} {
+                continue
+            }
+            set others {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend others $other
+                }
+            }
+            set tied 0
+            foreach other $others {
+                if {[$other isOutputSignal] && [string match $::macro_pin_tie_pattern [[[$other getInst] getMaster] getName]]} {
+                    set tied 1
+                }
+            }
+            if {$tied} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                fail "macro pin buffers: [$inst getName]/$pin_name has no shape"
+            }
+            if {[llength $others] == 1 && [llength [$net getBTerms]] == 0} {
+                lassign [[[lindex $others 0] getInst] getLocation] ox oy
+                if {abs($ox - $x) + abs($oy - $y) <= $reach} {
+                    continue
+                }
+            }
+            if {$y - [$box yMin] < [$box yMax] - $y} {
+                set y [expr {[um [$box yMin]] - $offset}]
+            } else {
+                set y [expr {[um [$box yMax]] + $offset}]
+            }
+            lappend pins [list [$inst getName]/$pin_name [$net getName] [$iterm isOutputSignal] [um $x] $y]
+        }
+    }
+    if {![info exists ::macro_pin_buffer_serial]} {
+        set ::macro_pin_buffer_serial 0
+    }
+    set count 0
+    foreach pin $pins {
+        lassign $pin name net output x y
+        set serial [incr ::macro_pin_buffer_serial]
+        set buffer macro_pin_buffer_${::stage}_$serial
+        if {$output} {
+            insert_buffer -net $net -buffer_cell $::macro_pin_output_buffer -location [list $x $y] \
+                -buffer_name $buffer -net_name macro_pin_net_${::stage}_$serial
+        } else {
+            insert_buffer -load_pins [get_pins $name] -buffer_cell $::macro_pin_input_buffer -location [list $x $y] \
+                -buffer_name $buffer -net_name macro_pin_net_${::stage}_$serial
+        }
+        incr count
+    }
+    puts "macro pin buffers: $count added in stage $::stage"
 }

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set stage cts
 
 read_physical_views
@@ -17,6 +18,50 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -macro_clustering_size $cts_cluster_size {*}$cts_options
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# the tree builder hangs some registers straight on a branch net, far from its driver (run 19: 1,277 registers,
+# 605 of them over 100 um away). They arrive early, which cost hold on the scan paths from them, and the farthest
+# took 278 ps of clock slew at the typical corner. Each register farther than the set distance from its branch
+# driver gets a tree buffer of its own beside it.
+proc buffer_distant_sinks {distance cell} {
+    set block [ord::get_db_block]
+    set limit [expr {round($distance * [$block getDbUnitsPerMicron])}]
+    set sinks {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]] || [string match *leaf* [$net getName]]} {
+            continue
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![string match $::cts_register_pattern [[$inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) > $limit} {
+                lappend sinks [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] [um $x] [um $y]]
+            }
+        }
+    }
+    set count 0
+    foreach sink $sinks {
+        lassign $sink net pin x y
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -location [list $x $y] \
+            -buffer_name distant_sink_buffer_$count -net_name distant_sink_net_$count
+        incr count
+    }
+    puts "distant clock sinks: $count registers over $distance um from their branch driver, each given a buffer"
+}
+buffer_distant_sinks $cts_sink_distance $cts_sink_buffer
 detailed_placement
 
 # the tree builder balances each clock alone, so a clock timed against another gets delay at its root until the
@@ -144,8 +189,9 @@ read_constraints implement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+repair_setup_without_rebuffer_chains -placement
 repair_timing -hold -hold_margin $hold_margin
+buffer_macro_pins
 detailed_placement
 global_connect
 estimate_parasitics -placement

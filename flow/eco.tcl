@@ -70,7 +70,7 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 puts "eco: [llength $upsized] clock drivers upsized"
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
 

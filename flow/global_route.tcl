@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set stage global_route
 
 read_physical_views
@@ -33,9 +34,10 @@ report_slack
 
 # repair on the routed estimate: slew and load first, then setup at the slow corner and hold at the fast one
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_setup_without_rebuffer_chains -global_routing
 repair_timing -hold -hold_margin $hold_margin
+buffer_macro_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $out global_route_repair_congestion.rpt]
 estimate_parasitics -global_routing

@@ -5,6 +5,10 @@ set ::sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 array set ::cell_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
 array set ::macro_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 
+# sign-off's extraction: the kit's rules are nominal only, and the slow and fast corners take 1.12 and 0.88 times
+# their capacitance (maximum and minimum RC)
+set ::wire_capacitance_scale {slow 1.12 typical 1.0 fast 0.88}
+
 proc kit_lib {corner} {
     return [file join $::platform_dir lib sg13g2_stdcell_$::cell_corner($corner).lib]
 }

@@ -37,9 +37,11 @@ if {$scope eq "global"} {
     exit
 }
 
+buffer_macro_pins
+
 # electrical repair and legal rows
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 estimate_parasitics -placement
 
@@ -60,6 +62,7 @@ if {[llength $rebuffers]} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 }
 repair_timing -hold -hold_margin $hold_margin
+buffer_macro_pins
 detailed_placement
 global_connect
 estimate_parasitics -placement

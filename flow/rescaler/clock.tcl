@@ -7,6 +7,11 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
+# registers that the tree builder leaves on a branch net farther than this from its driver get a buffer of their own
+set cts_sink_distance 100
+set cts_sink_buffer sg13g2_buf_4
+set cts_register_pattern {sg13g2_*df*}
+
 # each macro's A_CLK leads the registers by about two tree stages, which the read path takes from the address
 # path, since the address path has time to spare
 set cts_macro_clock_pins A_CLK

@@ -30,11 +30,25 @@ set tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}
 
 # placement
+# SRAM pin buffers: inputs take a small buffer, outputs a stronger one to drive the channel; the clock pin is the tree's
+set macro_pin_input_buffer sg13g2_buf_2
+set macro_pin_output_buffer sg13g2_buf_4
+set macro_pin_buffer_gap 2.0
+set macro_pin_buffer_reach 40.0
+set macro_unbuffered_pins {A_CLK}
+set macro_pin_tie_pattern {sg13g2_tie*}
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set place_density 0.60
-set hold_margin 0.03
-set setup_margin 0.0
+# clock nets route on Metal3 to Metal5 (route.tcl); Metal4 carries most of their length
+set clock_wire_layer Metal4
+
+# margins of the repairs over sign-off's limits: the SRAM data pins missed their slew and load limits by up to 52%
+# and 74% on run 19, where repair had met them on nominal estimates only
+set hold_margin 0.05
+set setup_margin 0.05
+set slew_margin 20
+set cap_margin 20
 
 # setup repair works on every failing endpoint: a bounded repair left the multipliers' operand trees as chains
 # of the smallest buffers

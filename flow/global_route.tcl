@@ -13,6 +13,8 @@ source [file join $block_dir route.tcl]
 
 # global route; the overflow left is counted from the congestion report and held to the block's limit
 proc route_globally {report} {
+    # the router writes the report only where overflow remains: an older one must not be read
+    file delete -force $report
     global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion
     set overflow 0
     if {[file exists $report]} {

@@ -30,7 +30,13 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 18   a4894b9      global rt  -0.061       -0.6      -0.001        0             --        2     1.428         Global route
 19   d1f35f9      sign-off   -0.457       -8.5      -0.110        0             0         2     1.428         First sign-off run
 20   d1f35f9      eco        --           --        --            --            --        2     --            ECO attempts
+21   a35d265      placement  -0.393       -1.0      +0.050        --            --        2     --            Estimates that follow sign-off
+21   a35d265      cts        -0.008       -0.01     +0.050        --            --        2     --            Estimates that follow sign-off
+22   40a990f      global rt  -0.413       -4.6      +0.046        0             --        2     --            Estimates that follow sign-off
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
 (b) trial global route of the placed database (``make congestion``), which led to the keep-outs of run 14.
+
+From run 21 the flow estimates each corner with sign-off's capacitance scale (1.12 at slow, 0.88 at fast) and
+clock wires as Metal4, so its slack is not comparable with the rows above it.

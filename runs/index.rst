@@ -33,10 +33,15 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 21   a35d265      placement  -0.393       -1.0      +0.050        --            --        2     --            Estimates that follow sign-off
 21   a35d265      cts        -0.008       -0.01     +0.050        --            --        2     --            Estimates that follow sign-off
 22   40a990f      global rt  -0.413       -4.6      +0.046        0             --        2     --            Estimates that follow sign-off
+22   40a990f      sign-off   -0.275       -0.9      -0.041        0             0         2     1.529         Estimates that follow sign-off
+23   40a990f      sign-off   -0.275       -0.9      -0.041        0             0         2     1.529         Estimates that follow sign-off
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
 (b) trial global route of the placed database (``make congestion``), which led to the keep-outs of run 14.
+
+Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
+checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
 
 From run 21 the flow estimates each corner with sign-off's capacitance scale (1.12 at slow, 0.88 at fast) and
 clock wires as Metal4, so its slack is not comparable with the rows above it.

@@ -148,7 +148,7 @@ Output ports without a buffer            not listed                   57
 Clock-pin slew at typical                277.78 ps, 26 pins           264.44 ps, 16 pins
 ``clk_core`` skew (own clock report)     0.570 ns                     0.969 ns
 DRC (main rules), LVS                    0 markers, 10 of 10          0 markers, 10 of 10
-IR drop, VDD                             0.10%                        0.15% (1.835 mV)
+IR drop, VDD / VSS                       1.22 / 1.19 mV               1.41 / 1.83 mV (0.12% / 0.15%)
 Power                                    53.1 mW                      53.4 mW
 Utilization with the macros              62.1%                        64.4%
 =======================================  ===========================  ===============================
@@ -168,6 +168,20 @@ What the new misses come from, as far as read in this session:
   0.263 pF for three loads within 94 um of its driver, in the crowded west mouth of the east SRAM channel.
 - The skew rose with the 593 buffers given to registers on branch nets and with the render branch still about
   0.23 ns ahead of the ungated registers; that imbalance is not corrected by the flow.
+
+Run 23: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 40a990f, with an empty home folder,
+built every stage from synthesis to GDS (place, tree, global and detailed route in 23, 10, 46 and 34 minutes
+with a second run sharing the machine) and ran the sign-off and the own checks::
+
+    SIGNOFF OPEN rescaler (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its stage logs (times aside), DEF and netlist equal run 22's, and every figure of its report equals run 22's but
+the RTL simulation's run time. Its own checks gave the same result as run 22's: all pass, each bad input is
+rejected, and the clock report fails on ``clk_core`` skew (0.969 ns). ``runs/signoff.csv`` is its record, and
+``runs/r13_excerpts.txt`` holds its lines.
 
 None of these was changed in this session: a flow change then needed a new run from the tree stage or from
 placement (about 2.5 hours to sign-off), which did not fit.

@@ -6,66 +6,75 @@ It holds the channel's persistence database (256 time columns by 128 rows of 8-b
 cycle at 115 MHz, for a 2560 x 1440 panel at 60 Hz. It is a flat hard block on IHP SG13G2, placed unchanged in
 four channel slots.
 
-![routed layout, run 19](runs/route.png)
+![routed layout, run 23](runs/route.png)
 
-The design is **not signed off**. It is routed to GDS at full size with no DRC marker and a clean LVS, and the
-sign-off has run on it in full. Timing, slew and load at the SRAM pins, and clock-pin slew miss; they stand
-in `signoff/pending` with their figures (see Status).
+The design is **not signed off**. It is routed to GDS at full size with no DRC marker and a clean LVS, and
+`make signoff` has run end to end from a clean checkout. Setup on the SRAM read path, hold at the fast corner,
+the slew at two SRAM clock pins, 57 unbuffered output ports, clock-pin slew on 16 leaf pins and the `clk_core`
+skew miss; they stand in `signoff/pending` with their figures (see Status).
 
 ## Targets and measured results
 
-Layout figures are from run 19 of `runs/index.rst`: the layout of the route stage (flow of commit a4894b9),
-judged by `signoff run signoff/rescaler.toml` with the configuration of commit d1f35f9 and the pending rows of
-commit 5fa04cc, which gave "SIGNOFF OPEN rescaler (not signed off): 26 passed; open: slack, clocks,
-electrical", and by the own checks of `make signoff`. The two parts were run one after the other in the working
-build folder, not as one `make signoff` from a clean checkout. `runs/signoff.csv`, written by that run's
-`--record`, holds the recorded figures, and `runs/r10_first_signoff.rst` the reports. Placed figures are from
-run 14 (commit 1fa3616).
+Layout figures are from run 23 of `runs/index.rst`: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 40a990f, which built every stage from synthesis to GDS and then ran `signoff run
+signoff/rescaler.toml` and the own checks. Its verdict was "SIGNOFF OPEN rescaler (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record", and the own checks all passed except the clock report (`clk_core` skew); `make signoff` therefore
+exited with an error, as it does for any result short of SIGNOFF PASS. 'lock' was not applicable there, since
+the clean checkout lay outside the folder that holds the locked limits, and 'record' was being written; run 22
+in the working folder passed 'lock'. Excerpts are in `runs/r13_excerpts.txt`. `runs/signoff.csv`, written by that run's `--record`, holds the recorded
+figures; `runs/r13_estimates.rst` gives the reports and what changed since run 19. The stage logs of run 23 match
+those of run 22 in the working build folder line for line at the same thread count. Placed, tree and
+global-route figures are from runs 21 and 22 on the flow's own estimates, which from run 21 on use sign-off's
+corner capacitances.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -0.457 ns, 74 endpoints, TNS -8.46 ns (placed -0.006 ns, after the tree -0.163 ns, at global route -0.061 ns) | run 19; runs 14, 15, 18 |
-| Setup by mode and corner (slow, typical, fast) | >= 0 | func -0.457, +1.660, +2.605 ns; shift +5.462, +6.478, +7.040 ns | run 19 |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func -0.135, -0.100, -0.110 ns; shift -0.135, -0.100, -0.110 ns; up to 434 endpoints | run 19 |
-| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner | run 19 |
-| Shift mode setup, 40 ns | >= 0 | pass | run 19 |
-| Slew, load, fanout (Liberty and SDC) | within limits | 39 SRAM data-in pins up to 0.903 ns (limit 0.595), 96 data-out pins up to 111 fF (limit 64) | run 19 |
-| Clock-pin slew at typical | <= 150 ps | 277.78 ps on 26 of 8,051 pins | run 19 |
-| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.570 ns, `clk_axi` 0.121 ns, `clk_wr` 0.033 ns | run 19 |
-| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.44 ns, `clk_axi` 3.69 ns, `clk_wr` 0.94 ns | run 19 |
-| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, run 19 |
-| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, run 19 |
-| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and on both netlists | bench and gate simulation, run 19 |
-| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% | run 19 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | run 19 |
-| Equivalence, crossings, structure | pass | pass | run 19 |
-| Scan shift through every chain (own check) | all eight chains | 8 chains, 8,051 flops, no mismatch | run 19 |
-| Four-state reset simulation (own check) | no unknown control output | pass | run 19 |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 19 |
-| Antennas, routing checker | none | none | run 19 |
-| Global-route overflow | 0 | 0 | run 18 |
-| Static IR drop, VDD and VSS | <= 3% | 1.22 mV (0.10%) on VDD, 1.19 mV on VSS, fed at a 100 um TopMetal2 grid | run 19 |
-| Power, workload at 115 MHz | reported | 53.1 mW (clock 29.7, sequential 18.3, combinational 2.3, macros 2.75 from their Liberty views, leakage 0.02) | run 19 |
-| TopMetal2 shapes (own check) | none | none | run 19 |
-| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 92,156 placed | run 19; run 9 |
-| Utilization, final, with the macros | <= 70% | 62.1% | run 19 |
-| Core | 2:1 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um | run 19 |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -0.275 ns, 9 endpoints, TNS -0.928 ns (placed -0.393 ns, after the tree -0.008 ns, at global route -0.413 ns, on the flow's estimates) | run 23; runs 21, 22 |
+| Setup by mode and corner (slow, typical, fast) | >= 0 | func -0.275, +1.691, +2.622 ns; shift +5.542, +6.483, +7.022 ns | run 23 |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.102, +0.045, -0.041 ns; shift +0.102, +0.045, -0.041 ns; 8 endpoints at fast | run 23 |
+| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner | run 23 |
+| Shift mode setup, 40 ns | >= 0 | pass | run 23 |
+| Slew, load, fanout (Liberty and SDC) | within limits | SRAM data pins pass; A_CLK of banks 6 and 7 at 0.6145 ns (limit 0.5952) | run 23 |
+| A buffer at each port that switches | every port | 57 output ports driven straight by registers | run 23 |
+| Clock-pin slew at typical | <= 150 ps | 264.44 ps on 16 of 8,051 pins | run 23 |
+| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.969 ns, `clk_axi` 0.243 ns, `clk_wr` 0.030 ns | run 23 |
+| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.80 ns, `clk_axi` 3.30 ns, `clk_wr` 0.95 ns | run 23 |
+| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, run 23 |
+| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, run 23 |
+| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and on both netlists | bench and gate simulation, run 23 |
+| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% | run 23 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | run 23 |
+| Equivalence, crossings, structure | pass | pass | run 23 |
+| Scan shift through every chain (own check) | all eight chains | 8 chains, 8,051 flops, no mismatch | run 23 |
+| Four-state reset simulation (own check) | no unknown control output | pass | run 23 |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 23 |
+| Antennas, routing checker | none | none | run 23 |
+| Global-route overflow | 0 | 0 | run 22 |
+| Static IR drop, VDD and VSS | <= 3% | 1.41 mV (0.12%) on VDD, 1.83 mV (0.15%) on VSS, fed at a 100 um TopMetal2 grid | run 23 |
+| Power, workload at 115 MHz | reported | 53.4 mW (clock 29.7, sequential 18.3, combinational 2.7, macros 2.73 from their Liberty views, leakage 0.03) | run 23 |
+| TopMetal2 shapes (own check) | none | none | run 23 |
+| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 98,984 placed | run 23; run 9 |
+| Utilization, final, with the macros | <= 70% | 64.4% | run 23 |
+| Core | 2:1 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um | run 23 |
 
 ## Status
 
 Closed: the specification, interface, memory map and review table; the full RTL at SPAN 2; the reference model
 and the twelve-run bench with both goals met, no memory-map mismatch, 99% coverage and 26 of 30 mutants; the
 constraints by mode; the flow from synthesis through scan, floorplan, placement, clock trees, global and
-detailed routing, antenna repair, fill and GDS; the sign-off of that layout by `signoff run` and by the own
-checks (scan shift, clock report, reset X, TopMetal2, feed points, floorplan and constraints), each own check
-seen to reject a bad input.
+detailed routing, antenna repair, fill and GDS, with estimates at sign-off's corner capacitances, a buffer at each
+SRAM signal pin and a buffer for each register that the tree builder leaves far out on a branch net; `make
+signoff` from a clean checkout, whose sign-off run and own checks (scan shift, clock report, reset X, TopMetal2,
+feed points) all ran, each own check seen to reject a bad input.
 
 Open, each in `signoff/pending` with its figure:
-- `rescaler:slack`: setup -0.457 ns on 74 endpoints and hold misses at every corner. The flow repaired timing
-  on global-route estimates only.
-- `rescaler:electrical`: slew on SRAM data-in pins and load on SRAM data-out pins, from the routed channel
-  wires.
-- `rescaler:clocks`: clock-pin slew of 277.78 ps at the typical corner on 26 pins, not explained yet.
+- `rescaler:slack`: setup -0.275 ns on 9 endpoints (SRAM read path of bank 7, output-stage reset fanout) and
+  hold -0.041 ns on 8 endpoints at the fast corner.
+- `rescaler:electrical`: slew at the A_CLK pins of banks 6 and 7, which share one clock net with banks 3 and 2,
+  and 57 output ports without a buffer (the flow inserts no port buffers).
+- `rescaler:clocks`: clock-pin slew of 264.44 ps at the typical corner on 16 pins, on leaf nets with long routed
+  wire in the west mouth of the east SRAM channel.
+- `check-clocks` (own clock report): `clk_core` skew 0.969 ns against 0.60 ns; by the flow's estimate after the tree, the render
+  branch stays about 0.23 ns ahead of the ungated registers.
 - The ECO stage (`make eco`), which repairs on extracted wires, has not yet routed clean (`runs/r11_eco_attempts.rst`),
   so the final database comes from the route stage.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
@@ -73,9 +82,10 @@ Open, each in `signoff/pending` with its figure:
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).
 - The kit's extra DRC rules are left out of the sign-off run, as at a release of over 10,000 cells; the first
   run that included them was stopped after 80 minutes with no marker in the parts that had finished.
-- The hand-off views (`make views`: LEF, Liberty and SPEF at three corners, netlist, SDC, GDS) are written from
-  run 19's final database, whose timing misses above they carry. The three SPEF files come from the kit's
-  nominal extraction rules, which have no corner of their own.
+- The hand-off views (`make views`: LEF, Liberty and SPEF at three corners, netlist, SDC, GDS) were written
+  from run 22's final database in the working build folder, whose DEF and netlist are byte for byte those of
+  run 23; they carry the misses above. The three SPEF files come from the kit's nominal extraction rules, which
+  have no corner of their own.
 
 RTL freeze: the RTL is frozen at commit 03b613f, the last commit that changed `rtl/`. Coverage (90% of lines and
 branches) runs in CI from this freeze on. A later RTL change needs a reason from a report, a review or a

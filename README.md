@@ -22,7 +22,7 @@ exited with an error, as it does for any result short of SIGNOFF PASS. 'lock' wa
 the clean checkout lay outside the folder that holds the locked limits, and 'record' was being written; run 22
 in the working folder passed 'lock'. Excerpts are in `runs/r13_excerpts.txt`. `runs/signoff.csv`, written by that run's `--record`, holds the recorded
 figures; `runs/r13_estimates.rst` gives the reports and what changed since run 19. The stage logs of run 23 match
-those of run 22 in the working build folder line for line at the same thread count. Placed, tree and
+those of run 22 in the working build folder line for line (times aside) at the same thread count. Placed, tree and
 global-route figures are from runs 21 and 22 on the flow's own estimates, which from run 21 on use sign-off's
 corner capacitances.
 

@@ -80,3 +80,9 @@ max = 14
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: 52% starting utilization with the macros, a 2:1 core of 2910.72 x 1455.30 um
+# and a 10 um margin give a die of 2930.88 x 1477.98 um
+[[goal]]
+figure = "die_area_um2"
+max = 4340000

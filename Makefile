@@ -16,7 +16,7 @@ MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 FLOW_COMMON := flow/kit.tcl flow/common.tcl $(BLOCK_SETUP)
 SDC := constraints/$(BLOCK).sdc
 
-.PHONY: global-route eco final views check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
+.PHONY: global-route eco final views check-views check-views-bad check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -174,17 +174,52 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-# hand-off views: abstract, timing models and parasitics, one corner a session
+# hand-off views: abstract, timing models and parasitics, one corner a session, then the constraints of each mode
+VIEWS := $(BUILD)/views
+VIEW_CHECKS := $(BUILD)/view_checks
 VIEW_CORNERS := slow typical fast
-$(BUILD)/views/$(BLOCK).%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
-	@mkdir -p $(BUILD)/views
+VIEW_MODES := func shift
+$(VIEWS)/$(BLOCK).%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+	@mkdir -p $(VIEWS)
 	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(BLOCK).$(corner).lib) $(BUILD)/final.gds
-	cp $(BUILD)/final.gds $(BUILD)/views/$(BLOCK).gds
-	cp $(BUILD)/final.v $(BUILD)/views/$(BLOCK).v
-	cp $(SDC) $(BUILD)/views/$(BLOCK).sdc
-	@ls $(BUILD)/views
+$(VIEWS)/$(BLOCK).%.sdc: $(VIEWS)/$(BLOCK).slow.lib $(VIEWS)/$(BLOCK).fast.lib flow/sdc_view.tcl $(SDC)
+	$(call run_stage,views_sdc_$*,VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/views_sdc_$*.log flow/sdc_view.tcl)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc) $(BUILD)/final.gds
+	cp $(BUILD)/final.gds $(VIEWS)/$(BLOCK).gds
+	cp $(BUILD)/final.v $(VIEWS)/$(BLOCK).v
+	cp $(BUILD)/final_pg.v $(VIEWS)/$(BLOCK).pg.v
+	$(MAKE) --no-print-directory check-views check-views-bad
+	$(PYTHON_EXE) scripts/write_manifest.py $(VIEWS) > $(VIEWS)/manifest.txt
+	@cat $(VIEWS)/manifest.txt
+
+# the abstract against the layout, and each timing model against the block's own timing at its ports
+liberty_check = VIEW_SDC=$(SDC) VIEW_LIBRARY=$(1) VIEW_PORTS=$(VIEW_CHECKS)/$(BLOCK).$(2).ports.txt \
+	VIEW_WRAPPER=$(VIEW_CHECKS)/$(BLOCK)_wrapper.v sta -no_init -no_splash -exit checks/liberty_view_check.tcl
+check-views:
+	$(PYTHON_EXE) checks/lef_view_check.py $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds
+	@for corner in $(VIEW_CORNERS); do \
+		$(call liberty_check,$(VIEWS)/$(BLOCK).$$corner.lib,$$corner) > $(VIEW_CHECKS)/liberty_$$corner.log 2>&1; \
+		grep "^liberty view:\|^LIBERTY" $(VIEW_CHECKS)/liberty_$$corner.log | head -n 12; \
+		[ "$$(tail -n 1 $(VIEW_CHECKS)/liberty_$$corner.log)" = "LIBERTY PASS" ] || exit 1; \
+	done
+
+# the same checks must reject an abstract with a north pin and a TopMetal2 obstruction, and a model whose setup
+# arc on one port is 1 ns off
+check-views-bad:
+	$(PYTHON_EXE) checks/make_view_cases.py lef $(VIEWS)/$(BLOCK).lef $(VIEW_CHECKS)/bad.lef
+	@if $(PYTHON_EXE) checks/lef_view_check.py $(VIEW_CHECKS)/bad.lef $(VIEWS)/$(BLOCK).gds > $(VIEW_CHECKS)/bad_lef.log; then \
+		cat $(VIEW_CHECKS)/bad_lef.log; echo "the abstract check accepted a bad abstract"; exit 1; \
+	else \
+		grep "^lef view:\|^LEF" $(VIEW_CHECKS)/bad_lef.log; echo "the abstract check rejected the bad abstract, as it must"; \
+	fi
+	$(PYTHON_EXE) checks/make_view_cases.py liberty $(VIEWS)/$(BLOCK).slow.lib $(VIEW_CHECKS)/bad.lib
+	@if $(call liberty_check,$(VIEW_CHECKS)/bad.lib,slow) > $(VIEW_CHECKS)/bad_liberty.log 2>&1; then \
+		cat $(VIEW_CHECKS)/bad_liberty.log; echo "the model check accepted a bad model"; exit 1; \
+	else \
+		grep "^liberty view:\|^LIBERTY" $(VIEW_CHECKS)/bad_liberty.log; echo "the model check rejected the bad model, as it must"; \
+	fi
 
 # the TopMetal2 check on the final layout
 check-topmetal2: $(BUILD)/final.gds

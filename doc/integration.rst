@@ -2,15 +2,17 @@ Rescaler integration notes
 ==========================
 
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
-document states what the chip must provide around it. Ports and registers are in the Rescaler interface
-document.
+document states what the chip must provide and respect around it in each slot. Ports and registers are in the
+Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 23 of
+the run table unless another run is named.
 
 Outline and pins
 ----------------
 
-The block is a rectangle twice as wide as it is high. Its size is given by the LEF abstract and the
-floorplan section of the Rescaler specification. The north edge abuts the neighbouring block and has no
-pins. The pins are on Metal2 and Metal3:
+The die is 2930.88 x 1477.98 um, fixed at RTL freeze (see Floorplan in the Rescaler specification). The block
+is placed unturned (R0) in every slot, so that each pin edge faces the block it connects to. The north edge
+abuts the neighbouring block and has no pins. The other pins are on Metal2 and Metal3, each with a buffer
+(sg13g2_buf_4) inside the block next to it:
 
 =====  =====================================================================
 Edge   Pins
@@ -21,8 +23,33 @@ south  AXI4-Lite (``s_axi_*``) in the middle, clocks, resets and scan
 north  none
 =====  =====================================================================
 
-Signals inside the block use Metal1 to Metal5. TopMetal1 carries only the block's supply straps.
-TopMetal2 is left free for the chip grid.
+Signals inside the block use Metal1 to Metal5, and TopMetal1 carries only the block's supply straps. The LEF
+abstract obstructs Metal1 to TopMetal1 over the whole block and leaves TopMetal2 free for the chip grid.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS`` at 1.2 V. The supply pins are the block's TopMetal1 straps, 4 um wide, which
+run north to south with a ``VDD`` and ``VSS`` pair about every 99 um. The chip's TopMetal2 grid must cross them
+with east-to-west straps and connect at every crossing:
+
+=============================  ==============================================================================
+Item                           Requirement
+=============================  ==============================================================================
+TopMetal2 strap pitch          100 um for each net, ``VDD`` and ``VSS`` alternating every 50 um, the first
+                               ``VDD`` strap 25 um and the first ``VSS`` strap 75 um above the core's south
+                               edge (y = 11.34 um)
+TopMetal2 strap width          at most 5 um, or at least 5 um apart where wider (the kit's TM2.bR: 5 um
+                               between TopMetal2 lines wider than 5 um that run side by side for over 50 um)
+vias to TopMetal1              at every crossing of a strap with a block strap of the same net
+=============================  ==============================================================================
+
+The block's IR-drop figure counts from those crossings, which are its feed points in the sign-off analysis
+(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.41 mV on ``VDD`` and 1.83 mV on ``VSS``
+(0.15% of 1.2 V) at 53.4 mW, which is 44.5 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
+therefore left to the chip grid from the pads down to TopMetal2. The eight SRAMs' share of the power
+(2.7 mW) comes from their Liberty views and is an estimate; the SRAM datasheet's typical read current is
+higher, and the chip should budget up to 160 mA a supply for each slot, as the block's grid is sized.
 
 Clocks
 ------
@@ -32,24 +59,51 @@ Clock          Period       Requirement at the block's ports
 =============  ===========  =====================================================================
 ``clk_core``   8.696 ns     115 MHz, half the panel's pixel clock
 ``clk_axi``    17.392 ns    ``clk_core`` divided by two, rising with every second ``clk_core``
-                            rising edge; at most 0.30 ns of skew to ``clk_core`` in either
-                            direction, in every slot
+                            rising edge, in phase with it
 ``clk_wr``     10 ns        from the acquisition block, asynchronous to the other two
 =============  ===========  =====================================================================
 
-The skew between ``clk_core`` and ``clk_axi`` is part of the block's timing: the paths between them are
-timed as synchronous with 0.30 ns added to their uncertainty. A slot that delivers more skew breaks them,
-and no slower clock cures that. The chip's clock tree must therefore balance the two ports of each slot to
-0.30 ns, and the chip-level constraints must state it.
+The rising edges of ``clk_axi`` coincide with every second rising edge of ``clk_core`` at the block's ports.
+The block times the paths between the two as synchronous, with 0.30 ns added to their uncertainty for the skew
+between the ports. The chip's clock tree must hold the skew between the ``clk_core`` and ``clk_axi`` ports of
+each slot to 0.30 ns in either direction, at every corner, and the chip-level constraints must state it, for
+example as a ``set_max_skew`` style check or a latency window on the two port pins. A slot with more skew breaks
+those paths, and no slower clock cures it.
+
+Inside the block, the mean register clock arrival of ``clk_core`` is 3.2 ns after its port at the slow corner,
+and the ``clk_axi`` tree is balanced to it. The Liberty views carry these latencies in their arcs.
 
 In scan shift all three clock ports run at 25 MHz.
+
+Port timing
+-----------
+
+The port budgets below count from the mean clock arrival at the block's registers. The Liberty views give the
+same figures as arcs and checks against the clock ports, and the SDC views give them as the block's
+constraints.
+
+======================  ===========  ====================================================================
+Ports                   Clock        Budget outside the block (functional mode)
+======================  ===========  ====================================================================
+``wr_*`` inputs         ``clk_wr``   4.5 ns of the 10 ns period
+``wr_ready``            ``clk_wr``   4.5 ns
+``ls_*`` inputs         ``clk_core`` 3.9 ns of the 8.696 ns period
+``px_*`` outputs        ``clk_core`` 3.5 ns
+``s_axi_*``             ``clk_axi``  9.6 ns of the 17.392 ns period, inputs and outputs
+``scan_*``              per chain    40% of the 40 ns shift period
+======================  ===========  ====================================================================
+
+The raw resets are asynchronous and reach only reset synchronizers. The block bounds them with
+``set_max_delay 8.0 -ignore_clock_latency`` from the port, which the Liberty views cannot carry, so the chip
+must bound each reset net to its slot with the same constraint.
 
 Resets
 ------
 
-Each of ``rst_core_n``, ``rst_axi_n`` and ``rst_wr_n`` is asynchronous at the port and may be asserted alone.
-Each must stay low for at least 300 ns while all three clocks run, because every clear inside the block is
-synchronous. A domain leaves reset three cycles of its own clock after its reset port rises.
+Each of ``rst_core_n``, ``rst_axi_n`` and ``rst_wr_n`` is asynchronous at the port and may be asserted alone and
+in any order. Each must stay low for at least 300 ns while all three clocks run, because every clear inside the
+block is synchronous. A domain leaves reset three cycles of its own clock after its reset port rises. At power
+up, all three are held low together for 300 ns with the clocks running and may then be released in any order.
 
 The AXI fabric that drives the slave must be reset with ``rst_axi_n``, since a transfer in flight at that
 reset is lost.
@@ -57,39 +111,56 @@ reset is lost.
 Scan
 ----
 
-There are eight chains, each on one clock: ``scan_in[5:0]`` and ``scan_out[5:0]`` on ``clk_core``,
-``scan_in[6]`` and ``scan_out[6]`` on ``clk_axi``, ``scan_in[7]`` and ``scan_out[7]`` on ``clk_wr``.
-``scan_mode`` must be 1 for the whole test and ``scan_en`` 1 while shifting. In functional operation both
-are tied to 0.
+There are eight chains, each on one clock:
 
-Power
------
+=======  ===============  ===============  ============  ===================
+Chain    Input            Output           Clock         Length (flops)
+=======  ===============  ===============  ============  ===================
+0 to 5   ``scan_in[5:0]`` ``scan_out[5:0]`` ``clk_core``  about 935 each
+6        ``scan_in[6]``   ``scan_out[6]``   ``clk_axi``   1,206
+7        ``scan_in[7]``   ``scan_out[7]``   ``clk_wr``    1,238
+=======  ===============  ===============  ============  ===================
 
-The block's supplies are ``VDD`` and ``VSS`` at 1.2 V. Its supply pins are its TopMetal1 straps, which run
-north to south. The chip's TopMetal2 grid must cross them with ``VDD`` and ``VSS`` straps at a pitch of at
-most 100 um and connect at every crossing. The block's static IR-drop figure counts from those crossings, so
-the drop of the chip grid down to TopMetal2 adds to it and must be budgeted by the chip. The kit's TM2.bR
-spacing rule (5 um between TopMetal2 lines wider than 5 um that run side by side for over 50 um) binds the
-chip grid above the block.
+``scan_mode`` must be 1 for the whole test and ``scan_en`` 1 while shifting. In shift all clock ports run at
+25 MHz, and the reset ports are held high. In functional operation ``scan_mode`` and ``scan_en`` are tied to 0.
 
 Hand-off views
 --------------
 
-``make views`` writes the views below from the final routed database into ``build/rescaler/views``. Each timing
-view and each SPEF is written in a session that loads only its own corner, so that the fast view never takes
-the slow corner's clock-to-output.
+``make views`` writes the views below from the final routed database into ``build/rescaler/views``, with a
+manifest of their sizes and SHA-256 sums. Each timing view and each SPEF is written in a session that loads only
+its own corner, so that the fast view never takes the slow corner's clock-to-output.
 
 =================================  ==========================================================================
 View                               Contents
 =================================  ==========================================================================
 ``rescaler.gds``                   the layout, streamed from the final database with the kit's cell and SRAM
                                    layouts merged in
-``rescaler.lef``                   outline, pins and obstructions for the chip's placement and routing
-``rescaler.slow.lib``,             timing of the ports at the slow, typical and fast corners
-``rescaler.typical.lib``,
-``rescaler.fast.lib``
-``rescaler.v``                     the final netlist, with the scan chains
-``rescaler.slow.spef`` and others  parasitics extracted with the kit's nominal rules, the same at each corner
-``rescaler.sdc``                   the block's constraints by mode (``func`` and ``shift``)
+``rescaler.lef``                   outline, pins, TopMetal1 supply pins and obstructions for the chip's
+                                   placement and routing
+``rescaler.slow.lib``,             timing of the ports at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+``rescaler.typical.lib``,          fast (1.32 V, -40 C) corners, without on-chip-variation derates, port
+``rescaler.fast.lib``              drivers or loads, which the chip adds
+``rescaler.v``, ``rescaler.pg.v``  the final netlist with the scan chains, without and with supply pins
+``rescaler.func.sdc``,             the block's constraints in functional and shift mode, as written by the
+``rescaler.shift.sdc``             timer, with port budgets referred to a register clock pin at the mean arrival
+``rescaler.slow.spef`` and others  parasitics extracted with the kit's rules, each at its corner's capacitance
+                                   scale (1.12, 1.0 and 0.88 times nominal, stated in the file's capacitance
+                                   unit)
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
+
+The abstract and the timing views are checked by ``make views``: the abstract against the GDS (size, pin edges
+and layers, supply pins, obstructions over all drawn metal, nothing on TopMetal2), and each timing view against
+the block's own timing at its ports on the same parasitics (every data port's worst setup and hold slack within
+0.02 ns).
+
+Estimates
+---------
+
+The figures below rest on the SRAM's Liberty views, which the kit's memory release provides without
+silicon correlation, and are estimates:
+
+- the read path from A_CLK to A_DOUT (6.9 ns at the slow corner with derate), which binds the block's period;
+- the SRAM pins' setup, hold, slew and capacitance limits;
+- the SRAMs' share of the block's power, and through it the IR-drop figure.

@@ -110,3 +110,75 @@ Findings
      - An accepted debug read that the core cannot answer is completed with SLVERR. A core reset cancels a
        pending commit on both sides and STATUS reports it.
      - ``test=reset_each``, ``test=reset_commit_sweep``
+
+Findings on the layout
+----------------------
+
+A reading of the routed layout of run 23, its scripts and its sign-off records found the cases below. Each fix
+is judged on the run named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The ECO stage extracts parasitics in the session in which it then edits and routes the database.
+       Extraction drops the router's patches, and the router then stops on the patched wires of untouched
+       nets at macro pins and ports (DRT-1010).
+     - high
+     - Extraction runs in a session of its own. The ECO session loads the routed database afresh, reads each
+       corner's parasitics at sign-off's scale, repairs, and routes incrementally. It is the last stage before
+       the final database.
+     - ECO run record
+   * - 15
+     - One buffer's net clocks the four east macros, and the two farthest A_CLK pins miss the SRAM's slew limit
+       at every corner (0.6145 ns against 0.5952 ns at the slow corner).
+     - high
+     - Each macro's A_CLK has a buffer of its own beside the pin, fed from higher up the tree by the macro's
+       own lead.
+     - sign-off ``electrical`` of the closing run
+   * - 16
+     - 57 output ports are driven straight by registers, and inputs reach logic without a buffer.
+     - medium
+     - Every switching port has a buffer at its pin, placed before timing repair.
+     - sign-off ``electrical`` of the closing run
+   * - 17
+     - Clock pins in the mouth of the east channel see 264 ps of slew at the typical corner. The router took
+       their leaf nets and one render branch net round the congested channel mouths on Metal3, up to 2.5 mm of
+       wire for a 200 um span, so that half the render registers arrived 0.6 ns after the other half.
+     - high
+     - Clock nets route on Metal4 and Metal5 only, which the signals leave mostly free. Leaf clusters are at
+       most 40 um across. The global route stage lists every clock net that runs over twice its pins' box.
+     - global route report and sign-off ``clocks`` of the closing run
+   * - 18
+     - ``clk_core`` skew is 0.969 ns against 0.60 ns, from the render branch's detour of finding 17.
+     - high
+     - As finding 17. The global route and tree stages report each clock's register arrivals.
+     - own clock report of the closing run
+   * - 19
+     - The read path from bank 7's A_DOUT[46] misses setup by 0.275 ns: its data pin drives a buffer and a long
+       wire to a far read register, and the macro's clock leads its read registers by only 0.07 ns after
+       derates.
+     - high
+     - Each read register and its enable multiplexer are placed beside their data pin, which then needs no
+       buffer. Each macro's lead is set from its own read and input slack. The read-path budget is derived in
+       the specification.
+     - sign-off ``slack`` of the closing run
+   * - 20
+     - The floorplan computes the core from each netlist's cell area, so any change to synthesis or buffering
+       moves the die.
+     - medium
+     - The core size is a frozen setting of the floorplan, derived in the specification, and the floorplan
+       check holds the die to it.
+     - ``make check-floorplan``
+   * - 21
+     - The closing sign-off runs from a clean clone outside the folder that holds the locked limits, so the
+       ``lock`` check is not applicable.
+     - medium
+     - The closing run is made from a clean clone laid out as continuous integration lays it out.
+     - sign-off ``lock`` of the closing run

@@ -296,10 +296,14 @@ Floorplan
 ---------
 
 The outline is a rectangle twice as wide as it is high, long west to east, sized for 52% starting
-utilization including the macros. The first synthesis at SPAN 2 gave 0.987 mm\ :sup:`2` of cells without the
-buffers that mapping adds, and the eight macros take 1.201 mm\ :sup:`2` (784.48 x 191.34 um each), so the core
-is ``sqrt((0.987 + 1.201) / 0.52 / 2)`` = 1.45 mm high and 2.90 mm wide (2903.04 x 1451.52 um on the site grid,
-with a 10 um margin to the die). The plan's 2600 x 1300 um assumed 0.55 mm\ :sup:`2` of cells.
+utilization including the macros. It was fixed at RTL freeze and does not follow later netlists. The netlist of
+RTL freeze has 0.999 mm\ :sup:`2` of cells without the buffers that mapping adds, and the eight macros take
+1.201 mm\ :sup:`2` (784.48 x 191.34 um each), so the core is ``sqrt((0.999 + 1.201) / 0.52 / 2)`` = 1.454 mm
+high and twice that wide. On the row grid (3.78 um) and the site grid (0.48 um) this is 385 rows of 2910.72 um,
+a core of 2910.72 x 1455.30 um. The margin to the die is 10 um rounded up to the grids (10.08 um at the sides,
+11.34 um at the top and bottom), so the die is 2930.88 x 1477.98 um (4.332 mm\ :sup:`2`). The flow takes the
+core size from the block's floorplan settings and checks it against the grids. The plan's 2600 x 1300 um
+assumed 0.55 mm\ :sup:`2` of cells.
 
 =======================  ===================================================================================
 Region                   Contents and size
@@ -338,6 +342,11 @@ where Metal2 to Metal4 are blocked. A channel holds its banks' address, data and
 placer filled the lower channels with spine logic, and the trial global route overflowed at their mouths and
 across the macros beside them.
 
+Every port that switches has a buffer (sg13g2_buf_4) at its pin, placed before any timing repair, so that the
+port budgets are timed with it and no register or long net is seen from outside the block. The clock ports
+feed their trees directly, and the two constant response bits (``s_axi_bresp[0]`` and ``s_axi_rresp[0]``) are
+driven by tie cells.
+
 Power grid
 ----------
 
@@ -369,10 +378,31 @@ cells are added at the ``clk_axi`` root until the mean arrivals meet at the fast
 between them lie. The cells slow down more than the tree at the slow corner, so ``clk_axi`` may arrive up to
 0.3 ns after ``clk_core`` there, which the paths from ``clk_axi`` to ``clk_core`` can spare.
 
-The SRAM read (6.9 ns from A_CLK to A_DOUT at the slow corner) is the longest path into a register. Each
-macro's A_CLK is therefore connected higher up its branch of the tree, so that it leads the mean register
-arrival by 0.5 ns. The address and write data paths into the macros, which have several nanoseconds to spare,
-give up that time.
+The SRAM read is the longest path into a register. At the slow corner its budget is:
+
+==========================================================  ==========
+Term                                                        Time (ns)
+==========================================================  ==========
+A_CLK to A_DOUT, with the 5% late derate                    6.94
+enable multiplexer of the read register (nand2, o21ai)      0.30
+wire from the data pin to the multiplexer                   0.05
+setup of the read register                                  0.36
+setup uncertainty                                           0.26
+sum                                                         7.91
+==========================================================  ==========
+
+Against the 8.696 ns period this leaves 0.79 ns, from which the derates of the two clock paths take about
+0.3 ns (5% of about 3 ns of tree, late at the macro and early at the register). Each macro's A_CLK therefore has
+a buffer of its own beside the pin, fed from higher up its branch of the tree, so that the pin leads the mean
+register arrival by at least 0.5 ns. A macro whose estimated read slack after the tree is below 1.0 ns leads by
+the shortfall more, as long as its address, data and control inputs keep 2.0 ns of slack, since those paths
+have 5 to 6 ns to spare. The read register and its multiplexer are placed beside their data pin, so that the
+pin drives one gate a few microns away. A data pin that drives a buffer and a long wire instead costs about
+1.3 ns (run 23: 0.50 ns in the buffer and 0.81 ns in the multiplexer's slow input).
+
+Clock nets are routed on Metal4 and Metal5. On Metal3, which the signals fill most, the router took clock nets
+round the congested channel mouths (run 23: 2.5 mm of wire for a 200 um span on one render branch, which put
+half the render registers 0.6 ns behind the other half).
 
 The clock trees are judged on the final layout against these targets at the slow corner: a skew of at most
 0.60 ns between the registers of one clock (the macros lead on purpose and are reported apart), an insertion

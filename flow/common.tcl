@@ -421,3 +421,35 @@ proc buffer_macro_pins {} {
     }
     puts "macro pin buffers: $count added in stage $::stage"
 }
+
+# register clock arrivals at the slow corner, clock by clock
+proc report_clock_arrivals {} {
+    set lines {}
+    foreach clock [all_clocks] {
+        set arrivals {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival ne "INF" && $arrival ne "-INF"} {
+                lappend arrivals $arrival
+            }
+        }
+        if {![llength $arrivals]} {
+            continue
+        }
+        set arrivals [lsort -real $arrivals]
+        set total 0.0
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+        }
+        lappend lines [format "clock %-8s registers %5d  min %.3f  max %.3f  mean %.3f  spread %.3f" [get_name $clock] \
+            [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {$total / [llength $arrivals]}] \
+            [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+    set handle [open [file join $::out [string cat $::stage _clocks.rpt]] w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [join $lines \n]
+}

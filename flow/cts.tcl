@@ -166,12 +166,78 @@ proc advance_macro_clock {iterm clock lead} {
     remove_unloaded_tree_cells $old
 }
 
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach name $cts_macro_clock_pins {
-            advance_macro_clock [$inst findITerm $name] clk_core $macro_clock_lead
+# every macro clock pin gets a driver of its own beside the pin, which then moves up the tree by the macro's lead.
+# One buffer's net had clocked the four macros of a column, and its far pins missed the SRAM's slew limit.
+proc driver_input {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            foreach pin [[$other getInst] getITerms] {
+                if {[$pin isInputSignal]} {
+                    return $pin
+                }
+            }
         }
     }
+    fail "macro clocks: no driver on the net of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set index 0
+set macro_clock_drivers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach name $cts_macro_clock_pins {
+        set iterm [$inst findITerm $name]
+        lassign [$iterm getAvgXY] - x y
+        set offset [expr {$macro_halo + $macro_pin_buffer_gap}]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[um [$box yMin]] - $offset}]
+        } else {
+            set y [expr {[um [$box yMax]] + $offset}]
+        }
+        insert_buffer -load_pins [get_pins [$inst getName]/$name] -buffer_cell $macro_clock_buffer \
+            -location [list [um $x] $y] -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index
+        incr index
+        estimate_parasitics -placement
+        set input [driver_input $iterm]
+        set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+        set buffer_delay [expr {[get_property [get_pins [$inst getName]/$name] arrival_max_rise] \
+            - [get_property $input_pin arrival_max_rise]}]
+        advance_macro_clock $input clk_core [expr {$macro_clock_lead + $buffer_delay}]
+        lappend macro_clock_drivers [list $inst $name $buffer_delay]
+    }
+}
+
+# the read paths bind while the address and data inputs have time to spare: each macro's lead grows by its read
+# path's shortfall against the reserve, as far as its inputs' slack allows
+proc worst_pin_slack {pins} {
+    set worst INF
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+estimate_parasitics -placement
+foreach driver $macro_clock_drivers {
+    lassign $driver inst name buffer_delay
+    set macro [$inst getName]
+    set read [worst_pin_slack [get_pins $macro/$macro_read_pins]]
+    set inputs [worst_pin_slack [get_pins [lmap pin $macro_input_pins {string cat $macro / $pin}]]]
+    if {$read eq "INF" || $inputs eq "INF"} {
+        fail "macro clocks: $macro has no timed read or input path"
+    }
+    set extra [expr {min(max(0.0, $macro_read_reserve - $read), max(0.0, $inputs - $macro_input_reserve))}]
+    set lead [expr {$macro_clock_lead + $extra}]
+    if {$extra > 0.0} {
+        advance_macro_clock [driver_input [$inst findITerm $name]] clk_core [expr {$lead + $buffer_delay}]
+    }
+    puts [format "macro clock: %s read slack %.3f ns, input slack %.3f ns, lead %.3f ns" $macro $read $inputs $lead]
 }
 estimate_parasitics -placement
 foreach inst [[ord::get_db_block] getInsts] {
@@ -204,5 +270,6 @@ report_slack
 report_cells
 report_design_area
 report_clock_skew
+report_clock_arrivals
 write_boxes [file join $out cts_boxes.txt]
 save_stage

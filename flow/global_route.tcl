@@ -49,11 +49,59 @@ repair_antennas -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
 
+# clock nets whose routes run far beyond their pins' box: a detour of 2 mm on one render branch net had put
+# half the render registers 0.6 ns late
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+set lengths [file join $out global_route_clock_lengths.txt]
+report_wire_length -net [lmap net $clock_nets {$net getName}] -global_route -file $lengths
+set handle [open $lengths]
+set routed [dict create]
+foreach line [lrange [split [read $handle] \n] 1 end] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 4 && [lindex $words 0] eq "grt:"} {
+        dict set routed [lindex $words 1] [lindex $words 2]
+    } elseif {[string trim $line] ne ""} {
+        fail "clock wire lengths: unparsed line in $lengths: $line"
+    }
+}
+close $handle
+set detours {}
+foreach net $clock_nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs [um $x]
+        lappend ys [um $y]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    if {![dict exists $routed [$net getName]]} {
+        fail "clock wire lengths: no global route for [$net getName]"
+    }
+    set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [dict get $routed [$net getName]]
+    if {$length > 2.0 * $box + $clock_detour_allowance} {
+        lappend detours [list [$net getName] $length $box]
+    }
+}
+puts "clock detours: [llength $detours] of [llength $clock_nets] clock nets run over twice their box and $clock_detour_allowance um"
+foreach detour [lrange [lsort -real -decreasing -index 1 $detours] 0 19] {
+    puts [format "clock detour: %s routed %.0f um, box %.0f um" {*}$detour]
+}
+
 check_cells_placed
 check_macros
 check_supplies
 check_constraints
 report_slack
+report_clock_arrivals
 report_cells
 write_guides [file join $out global_route.guide]
 save_stage

@@ -22,6 +22,30 @@ if {[info exists global_placement_blockages]} {
 }
 
 stitch_scan_chains $scan_band
+
+# port buffers at the pins, before any timing repair
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set clock_ports {}
+foreach clock [all_clocks] {
+    lappend clock_ports [get_full_name [lindex [$clock sources] 0]]
+}
+set count 0
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $port_buffer} {
+        continue
+    }
+    # buffer_ports leaves out the inputs that the implement mode holds by case analysis
+    set box [$port getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list [um [$box xCenter]] [um [$box yCenter]]] \
+        -buffer_name port_buffer_$count -net_name port_net_$count
+    incr count
+}
+puts "port buffers: $count inputs under case analysis buffered"
 global_connect
 
 # the quick variant for continuous integration stops here, legalized and with the same checks
@@ -36,6 +60,71 @@ if {$scope eq "global"} {
     save_stage
     exit
 }
+
+# read registers beside the data pins: each data pin then drives one gate a few microns away and needs no buffer,
+# which had cost a stage on the tightest path of the block
+proc read_register_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < $::read_register_depth} {incr depth} {
+        if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+            return {}
+        }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm && ![$load isOutputSignal]} {
+                set next $load
+            }
+        }
+        set cell [$next getInst]
+        lappend cells $cell
+        if {[string match $::read_register_pattern [[$cell getMaster] getName]]} {
+            return [expr {[[$next getMTerm] getName] eq "D" ? $cells : {}}]
+        }
+        set iterm NULL
+        foreach pin [$cell getITerms] {
+            if {[$pin isOutputSignal]} {
+                set iterm $pin
+            }
+        }
+        if {$iterm eq "NULL"} {
+            return {}
+        }
+        set net [$iterm getNet]
+    }
+    return {}
+}
+
+set moved 0
+set offset [expr {$macro_halo + $macro_pin_buffer_gap}]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || ![string match $macro_read_pins [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set cells [read_register_cells $iterm]
+        if {![llength $cells]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - [dbu $offset]}]
+            set step [expr {-[dbu 4.0]}]
+        } else {
+            set y [expr {[$box yMax] + [dbu $offset]}]
+            set step [dbu 4.0]
+        }
+        foreach cell $cells {
+            $cell setLocation $x $y
+            set y [expr {$y + $step}]
+        }
+        incr moved
+    }
+}
+puts "read registers: $moved data pins with their register moved beside them"
 
 buffer_macro_pins
 

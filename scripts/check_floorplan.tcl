@@ -2,6 +2,7 @@
 set target_utilization 0.52
 set utilization_tolerance 0.015
 set target_aspect 2.0
+set target_die {2930.88 1477.98}
 set edge_gap 40.0
 set edge_gap_tolerance 5.0
 set least_halo 5.0
@@ -36,8 +37,8 @@ proc um {dbu} {
 }
 
 # the flow's settings
-if {abs($utilization - $target_utilization) > 1e-6} {
-    complain "setup utilization is $utilization, the plan is $target_utilization"
+if {abs($core_width + 2 * $core_margin - [lindex $target_die 0]) > 1.0 || abs($core_height + 2 * $core_margin - [lindex $target_die 1]) > 4.0} {
+    complain "setup core of $core_width x $core_height um does not give the frozen die of [join $target_die { x }] um"
 }
 if {$macro_halo < $least_halo} {
     complain "setup macro halo of $macro_halo um is under $least_halo um"
@@ -76,6 +77,13 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
+set die_size [list [um [$die dx]] [um [$die dy]]]
+foreach size $die_size target $target_die {
+    if {abs($size - $target) > 0.005} {
+        complain [format "die is %.2f x %.2f um, not the frozen %s um" {*}$die_size [join $target_die " x "]]
+        break
+    }
+}
 if {abs($core_width / $core_height - $target_aspect) > 0.02} {
     complain [format "core is %.1f x %.1f um, not %g:1" $core_width $core_height $target_aspect]
 }

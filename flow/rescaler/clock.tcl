@@ -4,7 +4,7 @@ set cts_root_buffer sg13g2_buf_16
 
 # the Liberty fanout limit of 8 binds the tree too, so leaves take at most 8 sinks
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 40
 set cts_buffer_distance 100
 
 # registers that the tree builder leaves on a branch net farther than this from its driver get a buffer of their own
@@ -12,10 +12,14 @@ set cts_sink_distance 100
 set cts_sink_buffer sg13g2_buf_4
 set cts_register_pattern {sg13g2_*df*}
 
-# each macro's A_CLK leads the registers by about two tree stages, which the read path takes from the address
-# path, since the address path has time to spare
+# each macro's A_CLK has a driver of its own and leads the registers by at least the set lead, more where its
+# read path falls short of the reserve and its inputs can spare the time
 set cts_macro_clock_pins A_CLK
+set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 0.5
+set macro_input_pins {A_ADDR* A_DIN* A_WEN A_REN A_MEN}
+set macro_read_reserve 1.0
+set macro_input_reserve 2.0
 set tree_cells {sg13g2_buf_* sg13g2_dlygate*}
 set cts_options {}
 

@@ -3,7 +3,12 @@ set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# core outline from the netlist's area, 2:1, on the site and row grid
+# frozen core outline, checked against the site and row grid
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        fail "floorplan: core size $size um is off the grid of $step um"
+    }
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -15,9 +20,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" $cell_area $macro_area \

@@ -5,7 +5,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
-set_routing_layers -signal $signal_layers -clock Metal3-Metal5
+# clock nets keep to Metal4 and Metal5, which the signals leave three quarters free: on Metal3 the router took
+# clock nets round the channel mouths, one of them 2.5 mm for a 200 um span
+set_routing_layers -signal $signal_layers -clock Metal4-Metal5
+set clock_detour_allowance 100
 
 # antenna repair keeps a margin on the ratio, since the router's final wires run longer than the guides
 set antenna_margin 30

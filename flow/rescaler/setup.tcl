@@ -17,8 +17,9 @@ set abc_driver sg13g2_buf_4
 set abc_load 0.006
 
 # floorplan
-set utilization 0.52
-set aspect 2.0
+# the outline is frozen: 52% of the core for the netlist of RTL freeze with its macros, at 2:1
+set core_width 2910.72
+set core_height 1455.30
 set core_margin 10.0
 set macro_edge_gap 40.0
 set macro_channel 90.0
@@ -30,6 +31,9 @@ set tracks {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}
 
 # placement
+# every switching port is buffered at its pin
+set port_buffer sg13g2_buf_4
+
 # SRAM pin buffers: inputs take a small buffer, outputs a stronger one to drive the channel; the clock pin is the tree's
 set macro_pin_input_buffer sg13g2_buf_2
 set macro_pin_output_buffer sg13g2_buf_4
@@ -37,6 +41,9 @@ set macro_pin_buffer_gap 2.0
 set macro_pin_buffer_reach 40.0
 set macro_unbuffered_pins {A_CLK}
 set macro_pin_tie_pattern {sg13g2_tie*}
+set macro_read_pins A_DOUT*
+set read_register_depth 3
+set read_register_pattern {sg13g2_*df*}
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set place_density 0.60

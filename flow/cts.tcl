@@ -181,8 +181,7 @@ proc driver_input {iterm} {
     fail "macro clocks: no driver on the net of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-set index 0
-set macro_clock_drivers {}
+set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -198,16 +197,25 @@ foreach inst [[ord::get_db_block] getInsts] {
             set y [expr {[um [$box yMax]] + $offset}]
         }
         insert_buffer -load_pins [get_pins [$inst getName]/$name] -buffer_cell $macro_clock_buffer \
-            -location [list [um $x] $y] -buffer_name macro_clock_buffer_$index -net_name macro_clock_net_$index
-        incr index
-        estimate_parasitics -placement
-        set input [driver_input $iterm]
-        set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
-        set buffer_delay [expr {[get_property [get_pins [$inst getName]/$name] arrival_max_rise] \
-            - [get_property $input_pin arrival_max_rise]}]
-        advance_macro_clock $input clk_core [expr {$macro_clock_lead + $buffer_delay}]
-        lappend macro_clock_drivers [list $inst $name $buffer_delay]
+            -location [list [um $x] $y] -buffer_name macro_clock_buffer_[llength $macro_clock_pins] \
+            -net_name macro_clock_net_[llength $macro_clock_pins]
+        lappend macro_clock_pins $iterm
     }
+}
+
+# the tree is edited in the database below, so the estimates are made again only between the rounds
+estimate_parasitics -placement
+set macro_clock_drivers {}
+foreach iterm $macro_clock_pins {
+    set input [driver_input $iterm]
+    set input_pin [get_pins [[$input getInst] getName]/[[$input getMTerm] getName]]
+    set buffer_delay [expr {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        arrival_max_rise] - [get_property $input_pin arrival_max_rise]}]
+    lappend macro_clock_drivers [list $iterm $buffer_delay]
+}
+foreach driver $macro_clock_drivers {
+    lassign $driver iterm buffer_delay
+    advance_macro_clock [driver_input $iterm] clk_core [expr {$macro_clock_lead + $buffer_delay}]
 }
 
 # the read paths bind while the address and data inputs have time to spare: each macro's lead grows by its read
@@ -224,20 +232,29 @@ proc worst_pin_slack {pins} {
 }
 
 estimate_parasitics -placement
+set extra_leads {}
 foreach driver $macro_clock_drivers {
-    lassign $driver inst name buffer_delay
-    set macro [$inst getName]
+    lassign $driver iterm buffer_delay
+    set macro [[$iterm getInst] getName]
     set read [worst_pin_slack [get_pins $macro/$macro_read_pins]]
-    set inputs [worst_pin_slack [get_pins [lmap pin $macro_input_pins {string cat $macro / $pin}]]]
+    set input_pins {}
+    foreach pin $macro_input_pins {
+        lappend input_pins {*}[get_pins $macro/$pin]
+    }
+    set inputs [worst_pin_slack $input_pins]
     if {$read eq "INF" || $inputs eq "INF"} {
         fail "macro clocks: $macro has no timed read or input path"
     }
     set extra [expr {min(max(0.0, $macro_read_reserve - $read), max(0.0, $inputs - $macro_input_reserve))}]
     set lead [expr {$macro_clock_lead + $extra}]
-    if {$extra > 0.0} {
-        advance_macro_clock [driver_input [$inst findITerm $name]] clk_core [expr {$lead + $buffer_delay}]
-    }
+    lappend extra_leads [list $iterm [expr {$lead + $buffer_delay}] $extra]
     puts [format "macro clock: %s read slack %.3f ns, input slack %.3f ns, lead %.3f ns" $macro $read $inputs $lead]
+}
+foreach extra_lead $extra_leads {
+    lassign $extra_lead iterm lead extra
+    if {$extra > 0.0} {
+        advance_macro_clock [driver_input $iterm] clk_core $lead
+    }
 }
 estimate_parasitics -placement
 foreach inst [[ord::get_db_block] getInsts] {

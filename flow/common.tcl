@@ -428,7 +428,7 @@ proc report_clock_arrivals {} {
     foreach clock [all_clocks] {
         set arrivals {}
         foreach pin [all_registers -clock $clock -clock_pins] {
-            if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+            if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
                 continue
             }
             set arrival [get_property $pin arrival_max_rise]

@@ -57,19 +57,6 @@ foreach net [[ord::get_db_block] getNets] {
         lappend clock_nets $net
     }
 }
-set lengths [file join $out global_route_clock_lengths.txt]
-report_wire_length -net [lmap net $clock_nets {$net getName}] -global_route -file $lengths
-set handle [open $lengths]
-set routed [dict create]
-foreach line [lrange [split [read $handle] \n] 1 end] {
-    set words [regexp -all -inline {\S+} $line]
-    if {[llength $words] == 4 && [lindex $words 0] eq "grt:"} {
-        dict set routed [lindex $words 1] [lindex $words 2]
-    } elseif {[string trim $line] ne ""} {
-        fail "clock wire lengths: unparsed line in $lengths: $line"
-    }
-}
-close $handle
 set detours {}
 foreach net $clock_nets {
     set xs {}
@@ -82,11 +69,16 @@ foreach net $clock_nets {
     if {[llength $xs] < 2} {
         continue
     }
-    if {![dict exists $routed [$net getName]]} {
-        fail "clock wire lengths: no global route for [$net getName]"
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        fail "clock detours: no global route for [$net getName]"
+    }
+    set length 0.0
+    foreach guide $guides {
+        set rect [$guide getBox]
+        set length [expr {$length + [um [expr {max([$rect dx], [$rect dy]) - min([$rect dx], [$rect dy])}]]}]
     }
     set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set length [dict get $routed [$net getName]]
     if {$length > 2.0 * $box + $clock_detour_allowance} {
         lappend detours [list [$net getName] $length $box]
     }

@@ -11,27 +11,14 @@ set_wire_parasitics
 source [file join $block_dir route.tcl]
 source [file join $block_dir eco.tcl]
 
-# parasitics extracted from the routed wires, with the kit's rules and cut resistances, for both corners
-proc extract_routed {} {
-    foreach {layer ohms} $::eco_cut_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::eco_extraction_rules
-    set spef [file join $::out eco_extracted.spef]
-    write_spef $spef
-    foreach corner $::corners {
-        read_spef -corner $corner $spef
-    }
+# parasitics of the routed wires, from the extraction session
+foreach corner $corners {
+    read_spef -corner $corner [file join $out route_$corner.spef]
 }
-extract_routed
 report_slack
 file rename -force [file join $out eco_timing.rpt] [file join $out eco_before_timing.rpt]
 
-# the repair works on the routed design: fill out, routes reopened, and only new and resized cells move, so
-# that the nets whose pins moved, changed or were split are the only ones routed again
-remove_fillers
-global_route -start_incremental
+# cells and connections before the repair
 set block [ord::get_db_block]
 set before_cells [dict create]
 foreach inst [$block getInsts] {
@@ -52,28 +39,17 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [net_pins $net]
 }
 
-# clock pins whose slew at the slow corner points past the typical corner's limit get a stronger leaf driver
-set stronger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set upsized {}
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= $eco_clock_slew_max} {
-        continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        set master [[$driver getMaster] getName]
-        if {[$iterm isOutputSignal] && [dict exists $stronger $master] && [$driver getName] ni $upsized} {
-            replace_cell [$driver getName] [dict get $stronger $master]
-            lappend upsized [$driver getName]
-        }
-    }
-}
-puts "eco: [llength $upsized] clock drivers upsized"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $setup_repair_passes
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
+buffer_macro_pins
+report_slack
+file rename -force [file join $out eco_timing.rpt] [file join $out eco_repaired_timing.rpt]
 
+# legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -88,16 +64,27 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# wires of the nets whose pins changed or moved
+set added 0
+set resized 0
+set moved 0
 set reroute [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set reroute [$net getName] $net
-            }
+    if {![dict exists $before_cells $name]} {
+        incr added
+    } elseif {[dict get $before_cells $name] eq $now} {
+        continue
+    } elseif {[lindex [dict get $before_cells $name] 0] ne [lindex $now 0]} {
+        incr resized
+    } else {
+        incr moved
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set reroute [$net getName] $net
         }
     }
 }
@@ -107,48 +94,45 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
-
-# the router's access wires to macro pins and ports carry off-grid jogs that the incremental router cannot take
-# back (DRT-1010), so those nets are routed again too
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set edge [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set edge 1
-            break
-        }
-    }
-    if {$edge} {
-        dict set reroute [$net getName] $net
-    }
-}
 dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $reroute] nets to route again"
+puts "eco: $added cells added, $resized resized, $moved moved, [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file [file join $out eco_congestion.rpt]
 
-set route_arguments [list -output_drc [file join $out eco_drc.rpt] -droute_end_iter $route_iterations -or_seed 1 \
-    -verbose 1]
+# detailed route, antenna repair and fill as in the route stage. The route stage's marker record is dropped first,
+# so that the count below can only come from this stage's router.
+set markers [$block findMarkerCategory DRC]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
+set route_arguments [list -output_drc [file join $out eco_drc.rpt] -output_maze [file join $out eco_maze.log] \
+    -droute_end_iter $route_iterations \
+    -or_seed 1 -verbose 1 -drc_report_iter_step 10]
 detailed_route {*}$route_arguments
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin $antenna_margin
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file [file join $out eco_antennas.rpt]
+set markers [$block findMarkerCategory DRC]
+if {$markers eq "NULL"} {
+    fail "the detailed router left no marker record"
+}
+puts "eco: [$markers getMarkerCount] router markers"
+if {[$markers getMarkerCount]} {
+    fail "the detailed router left [$markers getMarkerCount] markers (see [file join $out eco_drc.rpt])"
+}
+
 filler_placement $fill_cells
+check_placement -verbose
 global_connect
 
-extract_routed
 check_cells_placed
 check_macros
 check_supplies
-report_slack
 report_cells
 save_stage

@@ -147,19 +147,37 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 route: $(BUILD)/route.odb
 
-# repair on extracted parasitics of the routed database, with only the touched nets routed again; its runs have
-# not yet routed clean, so the final database is still taken from the route stage
-$(BUILD)/eco.hash: $(BUILD)/route.odb flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
+# parasitics of a routed database as sign-off extracts them: the nominal SPEF and one for each corner at its
+# capacitance scale, with slack on them; the session writes no database
+EXTRACT_CORNERS := slow fast
+extracted_spefs = $(BUILD)/$(1).spef $(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$(1)_$(corner).spef)
+
+$(BUILD)/route_extracted.hash: $(BUILD)/route.odb flow/extract.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(hash_inputs)
+
+$(call extracted_spefs,route) &: $(BUILD)/route_extracted.hash
+	$(call run_stage,route_extracted,EXTRACT_STAGE=route $(OPENROAD) -log $(BUILD)/route_extracted.log flow/extract.tcl)
+
+# repair on the extracted parasitics of the routed database, with only the touched nets routed again
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(call extracted_spefs,route) flow/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl $(FLOW_COMMON) $(SDC) FORCE
 	$(hash_inputs)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call run_stage,eco,$(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl)
-	@cat $(BUILD)/eco_before_timing.rpt $(BUILD)/eco_timing.rpt
+	@grep "^eco:" $(BUILD)/eco.log
 
-eco: $(BUILD)/eco.odb
+$(BUILD)/eco_extracted.hash: $(BUILD)/eco.odb flow/extract.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(SDC) FORCE
+	$(hash_inputs)
 
-# the final database, its DEF and netlists, and the GDS with the kit's layouts merged in
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/final.tcl
+$(call extracted_spefs,eco) &: $(BUILD)/eco_extracted.hash
+	$(call run_stage,eco_extracted,EXTRACT_STAGE=eco $(OPENROAD) -log $(BUILD)/eco_extracted.log flow/extract.tcl)
+	@cat $(BUILD)/eco_before_timing.rpt $(BUILD)/eco_extracted_timing.rpt
+
+eco: $(call extracted_spefs,eco)
+
+# the final database, its DEF and netlists, and the GDS with the kit's layouts merged in; the ECO's slack on its
+# own extraction is on record before the final database is written
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call extracted_spefs,eco) flow/final.tcl
 	$(call run_stage,final,$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl)
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/final_boxes.txt $(BUILD)/final.png
 

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 set stage final
 
 read_physical_views
-read_db [file join $out route.odb]
+read_db [file join $out eco.odb]
 
-# the routed database as sign-off reads it, with its DEF for streaming and the netlist with supplies for LVS
+# the database after the ECO as sign-off reads it, with its DEF for streaming and the netlist with supplies for LVS
 write_db [file join $out final.odb]
 write_def [file join $out final.def]
 write_verilog [file join $out final.v]

@@ -15,6 +15,11 @@ source [file join $block_dir eco.tcl]
 foreach corner $corners {
     read_spef -corner $corner [file join $out route_$corner.spef]
 }
+
+# nets that the repair makes or changes have no extracted wires and get placement estimates, while the others keep
+# their SPEF. Without this the repair took them as wireless (EST-0027) and put sg13g2_buf_1 cells on 0.17 pF SRAM
+# read nets, which cost 0.9 ns each once routed.
+est::set_parasitics_src placement
 report_slack
 file rename -force [file join $out eco_timing.rpt] [file join $out eco_before_timing.rpt]
 
@@ -41,13 +46,19 @@ foreach net [$block getNets] {
 
 # repair
 remove_fillers
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
+# buffers stay: in both runs that let repair take four out, net23252 between two long-wire buffers kept 29 shorts
+# to the SRAM supply pins on Metal4 over bank 7 through 20 router passes
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes \
+    -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 buffer_macro_pins
 report_slack
 file rename -force [file join $out eco_timing.rpt] [file join $out eco_repaired_timing.rpt]
+
+# the global router follows the edits from here on: started before the repair, its routes of the loaded database
+# stopped the placement estimates (GRT-0703)
+global_route -start_incremental
 
 # legalize the new and resized cells only
 set locked {}
@@ -69,6 +80,7 @@ set added 0
 set resized 0
 set moved 0
 set reroute [dict create]
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -81,6 +93,7 @@ foreach inst [$block getInsts] {
     } else {
         incr moved
     }
+    dict set touched $name $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -92,8 +105,37 @@ foreach net [$block getNets] {
     set name [$net getName]
     if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
         dict set reroute $name $net
+        set marked 0
+        set candidates {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $touched [$inst getName]]} {
+                set marked 1
+            } elseif {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+                lappend candidates $inst
+            }
+        }
+        if {!$marked && [llength $candidates]} {
+            dict set touched [[lindex $candidates 0] getName] [lindex $candidates 0]
+        }
     }
 }
+
+# the global router routes again only the nets that it saw change, so each touched cell is moved by one unit and
+# back. Every net of a touched cell is then routed again in full, so that no net keeps its old wire under a new
+# global route.
+foreach inst [dict values $touched] {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1}] $y
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set reroute [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $touched] cells marked for the global router"
 dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

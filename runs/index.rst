@@ -35,6 +35,8 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 22   40a990f      global rt  -0.413       -4.6      +0.046        0             --        2     --            Estimates that follow sign-off
 22   40a990f      sign-off   -0.275       -0.9      -0.041        0             0         2     1.529         Estimates that follow sign-off
 23   40a990f      sign-off   -0.275       -0.9      -0.041        0             0         2     1.529         Estimates that follow sign-off
+24   25b796b      eco        -0.538       -3.8      +0.031        --            0         2     --            ECO stage on extracted parasitics
+29   af6c96a      eco        -0.197       -0.4      +0.031        --            0         2     --            ECO stage on extracted parasitics
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -45,3 +47,6 @@ checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
 
 From run 21 the flow estimates each corner with sign-off's capacitance scale (1.12 at slow, 0.88 at fast) and
 clock wires as Metal4, so its slack is not comparable with the rows above it.
+
+Runs 24 to 29 are the ECO stage on run 23's routed database at 4 threads, with slack from the extraction of the
+stage's own database as sign-off extracts it. Runs 25 to 28 gave no database and have no row.

@@ -75,8 +75,9 @@ Open, each in `signoff/pending` with its figure:
   wire in the west mouth of the east SRAM channel.
 - `check-clocks` (own clock report): `clk_core` skew 0.969 ns against 0.60 ns; by the flow's estimate after the tree, the render
   branch stays about 0.23 ns ahead of the ungated registers.
-- The ECO stage (`make eco`), which repairs on extracted wires, has not yet routed clean (`runs/r11_eco_attempts.rst`),
-  so the final database comes from the route stage.
+- The ECO stage now routes with 0 markers, and the final database is written from it. On its own extraction of
+  run 23's layout it meets hold and leaves setup at -0.197 ns on 3 SRAM read endpoints
+  (`runs/r14_eco_stage.rst`); sign-off has not yet been run on it.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

@@ -165,9 +165,10 @@ is judged on the run named in the last column.
        wire to a far read register, and the macro's clock leads its read registers by only 0.07 ns after
        derates.
      - high
-     - Each read register and its enable multiplexer are placed beside their data pin, which then needs no
-       buffer. Each macro's lead is set from its own read and input slack. The read-path budget is derived in
-       the specification.
+     - Each macro's lead is set from its own read and input slack, and the ECO stage repairs the read paths on
+       extracted wires. The read-path budget is derived in the specification. Read registers placed beside
+       their data pins added 11 to 20% to the placed wire length, and the global route of run 30 did not
+       converge, so that placement is not used.
      - sign-off ``slack`` of the closing run
    * - 20
      - The floorplan computes the core from each netlist's cell area, so any change to synthesis or buffering

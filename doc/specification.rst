@@ -396,9 +396,11 @@ Against the 8.696 ns period this leaves 0.79 ns, from which the derates of the t
 a buffer of its own beside the pin, fed from higher up its branch of the tree, so that the pin leads the mean
 register arrival by at least 0.5 ns. A macro whose estimated read slack after the tree is below 1.0 ns leads by
 the shortfall more, as long as its address, data and control inputs keep 2.0 ns of slack, since those paths
-have 5 to 6 ns to spare. The read register and its multiplexer are placed beside their data pin, so that the
-pin drives one gate a few microns away. A data pin that drives a buffer and a long wire instead costs about
-1.3 ns (run 23: 0.50 ns in the buffer and 0.81 ns in the multiplexer's slow input).
+have 5 to 6 ns to spare. A data pin drives a buffer beside it and a long wire to its read register, which the
+placer puts near the aligner logic that the register feeds, and that costs about 1.3 ns (run 23: 0.50 ns in the
+buffer and 0.81 ns in the multiplexer's slow input). Placing the read registers beside their data pins instead
+added 11 to 20% to the placed wire length, and the global route of run 30 then ended with 11,198 overflows, so
+the lead and the ECO stage carry the read path.
 
 Clock nets are routed on Metal4 and Metal5. On Metal3, which the signals fill most, the router took clock nets
 round the congested channel mouths (run 23: 2.5 mm of wire for a 200 um span on one render branch, which put

@@ -42,8 +42,6 @@ set macro_pin_buffer_reach 40.0
 set macro_unbuffered_pins {A_CLK}
 set macro_pin_tie_pattern {sg13g2_tie*}
 set macro_read_pins A_DOUT*
-set read_register_depth 3
-set read_register_pattern {sg13g2_*df*}
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set place_density 0.60

@@ -37,10 +37,15 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 23   40a990f      sign-off   -0.275       -0.9      -0.041        0             0         2     1.529         Estimates that follow sign-off
 24   25b796b      eco        -0.538       -3.8      +0.031        --            0         2     --            ECO stage on extracted parasitics
 29   af6c96a      eco        -0.197       -0.4      +0.031        --            0         2     --            ECO stage on extracted parasitics
+30   b26362b      placement  -0.393       -1.0      +0.050        --            --        2     1.377         Layout findings
+30   b26362b      cts        -0.446       -1.2      +0.050        --            --        2     1.559         Layout findings
+30   b26362b      global rt  --           --        --            11,198        --        2     --            Layout findings
+32   2fe9767      global rt  --           --        --            0 (c)         --        2     --            Layout findings
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
 (b) trial global route of the placed database (``make congestion``), which led to the keep-outs of run 14.
+(c) first global route of run 22's tree with clock nets on Metal4 and Metal5, without the repair that follows it.
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.

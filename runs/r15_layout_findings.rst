@@ -1,0 +1,93 @@
+Layout findings
+===============
+
+Runs 30 to 32 of the run table. A reading of run 23's routed layout against sign-off's extraction found the
+causes of its open items (findings 14 to 21 of the design review). Run 30 built the fixes in the working build
+folder up to global route, at 8 threads. Run 31 is ``make signoff`` with the release bars from a clean clone,
+laid out as continuous integration lays it out, at 8 threads.
+
+Causes found on run 23
+----------------------
+
+Clock detours. Half of the render registers arrived 0.6 ns after the other half at sign-off, although the flow's
+estimate after the tree had them within 0.2 ns. The arrival at ``clkbuf_1_1_1_render_clk`` was 2.190 ns against
+1.516 ns at the buffer before it, 200 um away. The global route guide of that net ran down to y = 482 um, east
+to the die edge, back west and up again, 2.4 mm in all, and the extracted net carried 0.406 pF. Twelve more
+clock nets were routed over twice their pins' box, among them the leaf of the clock-pin slew miss
+(``clknet_leaf_264_render_clk``, 2.0 mm for a box of 100 um). All of them took Metal3 round the congested
+mouths of the east channels, while Metal4 and Metal5 were 78% and 88% free. Arrivals at sign-off's slow
+corner, midway between early and late:
+
+==========================================  =========  ======  ======  ======
+Branch                                      Registers  Min     Max     Mean
+==========================================  =========  ======  ======  ======
+render clock                                1,910      2.827   3.797   3.269
+descriptor commit clock                     1,424      2.915   3.079   3.048
+``clk_core``, ungated                       2,273      3.124   3.415   3.268
+==========================================  =========  ======  ======  ======
+
+SRAM read path. Sign-off's worst path (bank 7, -0.275 ns) spends 6.94 ns from A_CLK to A_DOUT, 0.50 ns in the
+pin buffer, which drives 0.46 pF of wire, and 0.81 ns in the multiplexer behind it, whose input slew is 0.73 ns.
+Its macro clock arrives at 3.027 ns and the read register's at 3.102 ns, so the planned lead of 0.5 ns was gone:
+the four east macros shared one net from one ``sg13g2_buf_16`` (``delaynet_12_clk_core``, 0.290 pF, itself
+routed 2.3 mm for a box of 0.8 mm), which also gave banks 6 and 7 their A_CLK slew miss.
+
+Macro input slack. At the tree the address, data and control inputs of every macro have 5.0 to 6.4 ns of setup
+slack, and the read paths 0.09 to 0.67 ns.
+
+Flow changes
+------------
+
+- Clock nets are routed on Metal4 and Metal5 only, and the global route stage lists every clock net whose
+  route runs over twice its pins' box and 100 um.
+- Leaf clusters are at most 40 um across, against 60 um.
+- Each macro's A_CLK has an ``sg13g2_buf_8`` of its own beside the pin, fed from the tree net that leads the
+  mean register arrival by 0.5 ns, plus the read path's shortfall against 1.0 ns of estimated slack where the
+  inputs keep 2.0 ns.
+- Every switching port has an ``sg13g2_buf_4`` at its pin before any repair.
+- The core size is a frozen setting, and the floorplan check holds the die to it.
+- The tree and global route stages report each clock's register arrivals.
+
+Run 30
+------
+
+Run 30 also moved each read register, with its enable multiplexer, beside its SRAM data pin after global
+placement, so that the pin would need no buffer. Placement closed at -0.393 ns and the tree at -0.446 ns on the
+flow's estimates, with every macro's read slack above 1.1 ns after the tree. But the placed wire length rose
+from 4.60 m to 5.50 m (20%), and the global route ended after 1 h 48 min with 11,198 overflows::
+
+    Metal2          273324        180083           65.89%             1 /  3 / 3158
+    Metal3          665193        392168           58.96%             4 /  1 / 1915
+    Metal4          663554        200243           30.18%             1 /  3 / 5437
+    Metal5         1012101        224150           22.15%             5 /  0 / 692
+    Total          2614172        996644           38.12%            11 /  7 / 11202
+    [INFO GRT-0018] Total wirelength: 9337665 um
+
+The registers had been moved after the scan chains were stitched, and without their tie cells, so chain and tie
+nets ran back to the old places. With both moved first, a trial placement at 4 threads still gave 3.55 m of
+wire against 3.20 m without the move (11%): the register's output then carries the channel-to-spine distance
+to several loads in the aligner and the debug multiplexer, where the data pin's wire had carried it to one.
+The move was dropped, and the read path is left to the lead and the ECO stage.
+
+Run 32
+------
+
+To check that clock nets on Metal4 and Metal5 alone still leave the signals room, run 32 routed run 22's tree
+(the layout of run 23) globally with that setting, at 4 threads. It converged as run 22 had, with the same wire
+length::
+
+    Metal4          663554        149691           22.56%             0 /  0 /  0
+    Metal5         1012101        125718           12.42%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 7218468 um
+    global route: 0 overflows, limit 0
+    clock detours: 12 of 3115 clock nets run over twice their box and 100 um
+
+The render branch net and the leaf of the clock-pin slew miss no longer detour. Twelve nets still do, among them
+``clknet_6_38_0_render_clk`` (2.1 mm for a box of 0.7 mm) and eight ``clk_core`` leaves in the channels with
+boxes of about 330 um. Their sinks lie on both sides of a macro, which blocks Metal2 to Metal4, so no vertical
+route crosses it: that detour is set by the tree's clustering across the macros, not by the routing layers.
+
+Run 31
+------
+
+Run 31 is pending at the time of writing.

@@ -24,7 +24,8 @@ north  none
 =====  =====================================================================
 
 Signals inside the block use Metal1 to Metal5, and TopMetal1 carries only the block's supply straps. The LEF
-abstract obstructs Metal1 to TopMetal1 over the whole block and leaves TopMetal2 free for the chip grid.
+abstract obstructs Metal1 to TopMetal1 over all the metal drawn on them, which is all of the die but a strip of
+about 10 um along the north edge, and leaves TopMetal2 free for the chip grid.
 
 Power
 -----

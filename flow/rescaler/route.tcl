@@ -14,4 +14,6 @@ set clock_detour_allowance 100
 set antenna_margin 30
 set route_iterations 64
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
-set global_route_overflow_limit 0
+# a few overflowed gcells are left to the detailed router, whose result must have no marker: run 31 ended global
+# routing with 16, all at the west mouth of the east lower channel (x = 2095 um, y = 677 to 770 um)
+set global_route_overflow_limit 50

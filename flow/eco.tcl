@@ -145,6 +145,45 @@ dict for {name net} $reroute {
 puts "eco: $added cells added, $resized resized, $moved moved, [dict size $reroute] nets to route again"
 global_route -end_incremental -congestion_report_file [file join $out eco_congestion.rpt]
 
+# nets that the repair made before the router followed the edits get no global route, and the detailed router
+# then leaves them unrouted without a marker (22 hold and fanout nets on run 29's layout). Each is made again
+# while the router follows, which routes it.
+proc unrouted_nets {block guides} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {$guides ? ![llength [$net getGuides]] : [$net getWire] eq "NULL"} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+set unrouted [unrouted_nets $block 1]
+puts "eco: [llength $unrouted] nets without a global route made again"
+if {[llength $unrouted]} {
+    global_route -start_incremental
+    foreach net $unrouted {
+        set fresh [odb::dbNet_create $block [$net getName]_eco]
+        $fresh setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $fresh
+        }
+        foreach bterm [$net getBTerms] {
+            $bterm disconnect
+            $bterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+    }
+    global_route -end_incremental
+    set unrouted [unrouted_nets $block 1]
+    if {[llength $unrouted]} {
+        fail "[llength $unrouted] nets have no global route: [lrange [lmap net $unrouted {$net getName}] 0 9]"
+    }
+}
+
 # detailed route, antenna repair and fill as in the route stage. The route stage's marker record is dropped first,
 # so that the count below can only come from this stage's router.
 set markers [$block findMarkerCategory DRC]
@@ -167,6 +206,10 @@ if {$markers eq "NULL"} {
 puts "eco: [$markers getMarkerCount] router markers"
 if {[$markers getMarkerCount]} {
     fail "the detailed router left [$markers getMarkerCount] markers (see [file join $out eco_drc.rpt])"
+}
+set unrouted [unrouted_nets $block 0]
+if {[llength $unrouted]} {
+    fail "the detailed router left [llength $unrouted] nets without wire: [lrange [lmap net $unrouted {$net getName}] 0 9]"
 }
 
 filler_placement $fill_cells

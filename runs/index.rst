@@ -41,11 +41,16 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 30   b26362b      cts        -0.446       -1.2      +0.050        --            --        2     1.559         Layout findings
 30   b26362b      global rt  --           --        --            11,198        --        2     --            Layout findings
 32   2fe9767      global rt  --           --        --            0 (c)         --        2     --            Layout findings
+31   2fe9767      placement  -0.393       -1.0      +0.050        --            --        2     1.349         Layout findings
+31   2fe9767      cts        -0.237       -0.4      +0.050        --            --        2     1.533         Layout findings
+31   e7519e0      global rt  --           --        --            16            --        2     --            Layout findings
+33   18dbc3c      sign-off   -0.197       -0.5      pass (d)      --            --        2     --            Layout findings
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
 (b) trial global route of the placed database (``make congestion``), which led to the keep-outs of run 14.
 (c) first global route of run 22's tree with clock nets on Metal4 and Metal5, without the repair that follows it.
+(d) on run 29's ECO database, in which 22 new nets had no wire (see the record).
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.

@@ -1,7 +1,7 @@
 Layout findings
 ===============
 
-Runs 30 to 32 of the run table. A reading of run 23's routed layout against sign-off's extraction found the
+Runs 30 to 33 of the run table. A reading of run 23's routed layout against sign-off's extraction found the
 causes of its open items (findings 14 to 21 of the design review). Run 30 built the fixes in the working build
 folder up to global route, at 8 threads. Run 31 is ``make signoff`` with the release bars from a clean clone,
 laid out as continuous integration lays it out, at 8 threads.
@@ -90,4 +90,44 @@ route crosses it: that detour is set by the tree's clustering across the macros,
 Run 31
 ------
 
-Run 31 is pending at the time of writing.
+Run 31 builds the flow without the read-register move, from a clean clone of commit 2fe9767 beside the locked
+limits, at 8 threads. Its placement matches the working folder's to the last digit, as the flow is
+deterministic at a fixed thread count. Global route stopped on 16 overflows, all at the west mouth of the east
+lower channel (x = 2095 um, y = 677 to 770 um, one or two tracks each). The flow now leaves up to 50 to the
+detailed router, which must still end with no marker, and the clone was brought to that commit (e7519e0), which
+changed only the route settings, so that only global route and the stages after it ran again.
+
+================================  ===================  ===================
+Figure (flow estimates)           Run 23               Run 31
+================================  ===================  ===================
+Setup after placement (ns)        -0.393, 5 endpoints  -0.393, 5 endpoints
+Setup after the tree (ns)         -0.008               -0.237, 3 endpoints
+``clk_core`` arrival spread       --                   0.440 ns
+Setup at global route, before     -5.346, 424          -1.344, 415
+repair (ns, endpoints)
+Hold at global route, before      -0.986, 390          -0.458, 11
+repair (ns, endpoints)
+Global-route overflows            0                    16
+================================  ===================  ===================
+
+The macro clocks led the mean register arrival by 0.62 to 1.27 ns after the tree (read slack 0.40 to 0.66 ns at
+that point, inputs 5.1 to 5.9 ns). At the time of writing run 31 is in global route repair, and its detailed
+route, ECO and sign-off have not run.
+
+Run 33
+------
+
+Run 33 is the sign-off run on the ECO stage's database of run 29 (run 23's layout repaired on extracted wires),
+streamed to GDS in a clean clone beside the locked limits. It is no release run: the database was built by hand
+at 4 threads. Its slack and parasitics checks read::
+
+    fail setup/func/slow_1p08V_125C: -0.19711 ns (at least 0), u_database.bank[6].u_sram_bank.u_macro/A_DOUT[4]
+        to read_data[388]$_DFFE_PP_/D; 4 of 16721 endpoints miss, by 0.4585 ns in all
+    fail slow_1p08V_125C: 22 of 98742 loaded nets have no or partial parasitics (unrouted or open?)
+
+Hold passes at every corner, and the A_CLK slew and port-buffer misses of run 23 stay, since the layout is run
+23's. The 22 nets are hold and fanout buffers' output nets that the ECO's repair made before the global router
+followed its edits: they had no global route, and the detailed router left them without wire and without a
+marker. The ECO stage now makes each such net again while the router follows, which gave all 22 a global
+route in a trial on this database, and it fails on any net left without wire. Hold at sign-off is therefore
+not yet proved on a fully routed ECO.

@@ -126,7 +126,11 @@ at 4 threads. Its slack and parasitics checks read::
     fail slow_1p08V_125C: 22 of 98742 loaded nets have no or partial parasitics (unrouted or open?)
 
 Hold passes at every corner, and the A_CLK slew and port-buffer misses of run 23 stay, since the layout is run
-23's. The 22 nets are hold and fanout buffers' output nets that the ECO's repair made before the global router
+23's. DRC (main rules) and IR drop pass. The routing checker and LVS find the same 22 nets open::
+
+    fail opens: 22 of 98751 signal nets open: net25736 (hold25736/X on Metal1 at 2176.295 163.507 um does not
+        reach _224343_/B), ...
+    fail opens: 22 opens: net25704 is in 9 pieces, ... The 22 nets are hold and fanout buffers' output nets that the ECO's repair made before the global router
 followed its edits: they had no global route, and the detailed router left them without wire and without a
 marker. The ECO stage now makes each such net again while the router follows, which gave all 22 a global
 route in a trial on this database, and it fails on any net left without wire. Hold at sign-off is therefore

@@ -44,7 +44,7 @@ reached global route repair when this README was written; none of its figures is
 | Equivalence, crossings, structure | pass | pass | run 23 |
 | Scan shift through every chain (own check) | all eight chains | 8 chains, 8,051 flops, no mismatch | run 23 |
 | Four-state reset simulation (own check) | no unknown control output | pass | run 23 |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 23 |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items; after the ECO, DRC passes and LVS finds 22 opens | run 23; run 33 |
 | Antennas, routing checker | none | none | run 23 |
 | Global-route overflow | 0, or a few left to the detailed router | 0; 16 at one channel mouth | run 22; run 31 |
 | Static IR drop, VDD and VSS | <= 3% | 1.41 mV (0.12%) on VDD, 1.83 mV (0.15%) on VSS, fed at a 100 um TopMetal2 grid | run 23 |
@@ -71,7 +71,8 @@ Open, each in `signoff/pending` with its figure and the attempts on record:
 - `rescaler:clocks` and `check-clocks`: clock-pin slew of 264.44 ps and `clk_core` skew of 0.969 ns (run 23), both
   from clock nets that global route took round the east channel mouths on Metal3. Run 31 routes clock nets on
   Metal4 and Metal5, which removed that detour on run 23's tree (run 32).
-- `rescaler:parasitics`: the ECO of run 29 left 22 new nets without wire (run 33). The stage now routes them and
+- `rescaler:parasitics`, `rescaler:routing`, `rescaler:lvs`: the ECO of run 29 left 22 new nets without wire,
+  which sign-off's parasitics check, routing checker and LVS all find (run 33). The stage now routes them and
   fails on any net without wire; it has not run since.
 - Release 1.0 has not been made: run 31, which would give its record, had not reached sign-off. The block is not
   signed off.

@@ -111,8 +111,10 @@ Global-route overflows            0                    16
 ================================  ===================  ===================
 
 The macro clocks led the mean register arrival by 0.62 to 1.27 ns after the tree (read slack 0.40 to 0.66 ns at
-that point, inputs 5.1 to 5.9 ns). At the time of writing run 31 is in global route repair, and its detailed
-route, ECO and sign-off have not run.
+that point, inputs 5.1 to 5.9 ns). Run 31 was stopped by hand in the global route stage's electrical repair,
+which had not ended after about 70 minutes (run 22's whole stage took 46), when too little of the session was
+left for detailed routing, the ECO and sign-off. Why that repair ran so long was not found. Its detailed route,
+ECO and sign-off have not run, so it gives no release record.
 
 Run 33
 ------

@@ -21,8 +21,8 @@ passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, 
 clock report failed on `clk_core` skew. Excerpts are in `runs/r13_excerpts.txt`, and `runs/signoff.csv` holds
 that run's recorded figures. Rows marked run 33 are from sign-off of the ECO stage's database of run 29 (run 23's
 layout repaired on extracted wires, `runs/r14_eco_stage.rst`, `runs/r15_layout_findings.rst`), which is no
-release run. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, had
-reached global route repair when this README was written; none of its figures is signed off.
+release run. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, was
+stopped in global route repair for want of time; none of its figures is signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -74,8 +74,8 @@ Open, each in `signoff/pending` with its figure and the attempts on record:
 - `rescaler:parasitics`, `rescaler:routing`, `rescaler:lvs`: the ECO of run 29 left 22 new nets without wire,
   which sign-off's parasitics check, routing checker and LVS all find (run 33). The stage now routes them and
   fails on any net without wire; it has not run since.
-- Release 1.0 has not been made: run 31, which would give its record, had not reached sign-off. The block is not
-  signed off.
+- Release 1.0 has not been made: run 31, which would give its record, was stopped in global route repair before
+  sign-off. The block is not signed off.
 - The kit's extra DRC rules were run on run 23's GDS (`signoff/rescaler_extra_rules.toml`); the run had not
   finished after more than five hours on one core, and gave no result.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans

@@ -45,6 +45,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 31   2fe9767      cts        -0.237       -0.4      +0.050        --            --        2     1.533         Layout findings
 31   e7519e0      global rt  --           --        --            16            --        2     --            Layout findings
 33   18dbc3c      sign-off   -0.197       -0.5      pass (d)      --            --        2     --            Layout findings
+34   3665c13      sign-off   -0.197       -0.5      pass          --            0         2     --            Layout findings
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

@@ -1,7 +1,7 @@
 Layout findings
 ===============
 
-Runs 30 to 33 of the run table. A reading of run 23's routed layout against sign-off's extraction found the
+Runs 30 to 34 of the run table. A reading of run 23's routed layout against sign-off's extraction found the
 causes of its open items (findings 14 to 21 of the design review). Run 30 built the fixes in the working build
 folder up to global route, at 8 threads. Run 31 is ``make signoff`` with the release bars from a clean clone,
 laid out as continuous integration lays it out, at 8 threads.
@@ -137,3 +137,21 @@ followed its edits: they had no global route, and the detailed router left them 
 marker. The ECO stage now makes each such net again while the router follows, which gave all 22 a global
 route in a trial on this database, and it fails on any net left without wire. Hold at sign-off is therefore
 not yet proved on a fully routed ECO.
+
+Run 34
+------
+
+Run 34 ran the corrected ECO stage (commit 3665c13) through ``make`` on run 23's routed database, at 6 threads,
+in a clean clone beside the locked limits, and then the sign-off configuration on its final database. It is no
+release run, since the routed database was copied in. The stage made the 22 nets again, and all of them were
+routed::
+
+    eco: 55 cells added, 13 resized, 0 moved, 139 nets to route again
+    eco: 22 nets without a global route made again
+    eco: 0 router markers
+
+On its own extraction setup went from -0.275 ns (8 endpoints) to -0.197 ns (3 endpoints) and hold from -0.041 ns
+to +0.031 ns. Sign-off agrees: parasitics, routing, DRC (main rules), power and the rest pass, hold passes at
+every corner, and setup misses by -0.19716 ns on 4 endpoints (-0.4746 ns in all), all on the SRAM read paths of
+banks 6 and 7 (worst bank 6 A_DOUT[4] to read_data[388]). The A_CLK slew and port-buffer misses and the clock-pin
+slew (269.64 ps at typical on 16 pins) are those of run 23's layout, which run 34 keeps.

@@ -19,16 +19,16 @@ Layout figures are from run 23 of `runs/index.rst`, the last complete `make sign
 40a990f, `THREADS=8 SIGNOFF_FLAGS=--record`), whose verdict was "SIGNOFF OPEN rescaler (not signed off): 25
 passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record"; the own
 clock report failed on `clk_core` skew. Excerpts are in `runs/r13_excerpts.txt`, and `runs/signoff.csv` holds
-that run's recorded figures. Rows marked run 33 are from sign-off of the ECO stage's database of run 29 (run 23's
-layout repaired on extracted wires, `runs/r14_eco_stage.rst`, `runs/r15_layout_findings.rst`), which is no
-release run. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, was
+that run's recorded figures. Rows marked run 34 are from sign-off of the ECO stage run through `make` on run
+23's routed database (`runs/r14_eco_stage.rst`, `runs/r15_layout_findings.rst`), which is no release run, since
+the routed database was copied into its clean clone. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, was
 stopped in global route repair for want of time; none of its figures is signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -0.275 ns, 9 endpoints, TNS -0.928 ns (placed -0.393 ns, after the tree -0.008 ns, at global route -0.413 ns, on the flow's estimates); after the ECO -0.197 ns, 4 endpoints | run 23; runs 21, 22; run 33 |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -0.275 ns, 9 endpoints, TNS -0.928 ns (placed -0.393 ns, after the tree -0.008 ns, at global route -0.413 ns, on the flow's estimates); after the ECO -0.197 ns, 4 endpoints, TNS -0.475 ns | run 23; runs 21, 22; run 34 |
 | Setup by mode and corner (slow, typical, fast) | >= 0 | func -0.275, +1.691, +2.622 ns; shift +5.542, +6.483, +7.022 ns | run 23 |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.102, +0.045, -0.041 ns; shift +0.102, +0.045, -0.041 ns; 8 endpoints at fast; after the ECO every corner passes, with 22 new nets unrouted | run 23; run 33 |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.102, +0.045, -0.041 ns; shift +0.102, +0.045, -0.041 ns; 8 endpoints at fast; after the ECO every corner passes | run 23; run 34 |
 | `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner | run 23 |
 | Shift mode setup, 40 ns | >= 0 | pass | run 23 |
 | Slew, load, fanout (Liberty and SDC) | within limits | SRAM data pins pass; A_CLK of banks 6 and 7 at 0.6145 ns (limit 0.5952) | run 23 |
@@ -44,7 +44,7 @@ stopped in global route repair for want of time; none of its figures is signed o
 | Equivalence, crossings, structure | pass | pass | run 23 |
 | Scan shift through every chain (own check) | all eight chains | 8 chains, 8,051 flops, no mismatch | run 23 |
 | Four-state reset simulation (own check) | no unknown control output | pass | run 23 |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items; after the ECO, DRC passes and LVS finds 22 opens | run 23; run 33 |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items; after the ECO, DRC and LVS pass | run 23; run 34 |
 | Antennas, routing checker | none | none | run 23 |
 | Global-route overflow | 0, or a few left to the detailed router | 0; 16 at one channel mouth | run 22; run 31 |
 | Static IR drop, VDD and VSS | <= 3% | 1.41 mV (0.12%) on VDD, 1.83 mV (0.15%) on VSS, fed at a 100 um TopMetal2 grid | run 23 |
@@ -64,16 +64,13 @@ detailed routing, an ECO stage on extracted parasitics, antenna repair, fill and
 checkout (run 23); the hand-off views with their manifest and their own checks; the integration notes.
 
 Open, each in `signoff/pending` with its figure and the attempts on record:
-- `rescaler:slack`: setup -0.275 ns (run 23), -0.197 ns on 4 SRAM read endpoints after the ECO (run 33); hold
-  -0.041 ns at the fast corner (run 23), met after the ECO (run 33).
+- `rescaler:slack`: setup -0.275 ns (run 23), -0.197 ns on 4 SRAM read endpoints of banks 6 and 7 after the ECO
+  (run 34); hold -0.041 ns at the fast corner (run 23), met at every corner after the ECO (run 34).
 - `rescaler:electrical`: slew at the A_CLK pins of banks 6 and 7, and 57 output ports without a buffer (run 23).
   Run 31's flow buffers each macro clock pin and every switching port.
 - `rescaler:clocks` and `check-clocks`: clock-pin slew of 264.44 ps and `clk_core` skew of 0.969 ns (run 23), both
   from clock nets that global route took round the east channel mouths on Metal3. Run 31 routes clock nets on
   Metal4 and Metal5, which removed that detour on run 23's tree (run 32).
-- `rescaler:parasitics`, `rescaler:routing`, `rescaler:lvs`: the ECO of run 29 left 22 new nets without wire,
-  which sign-off's parasitics check, routing checker and LVS all find (run 33). The stage now routes them and
-  fails on any net without wire; it has not run since.
 - Release 1.0 has not been made: run 31, which would give its record, was stopped in global route repair before
   sign-off. The block is not signed off.
 - The kit's extra DRC rules were run on run 23's GDS (`signoff/rescaler_extra_rules.toml`); the run had not

@@ -154,4 +154,12 @@ On its own extraction setup went from -0.275 ns (8 endpoints) to -0.197 ns (3 en
 to +0.031 ns. Sign-off agrees: parasitics, routing, DRC (main rules), power and the rest pass, hold passes at
 every corner, and setup misses by -0.19716 ns on 4 endpoints (-0.4746 ns in all), all on the SRAM read paths of
 banks 6 and 7 (worst bank 6 A_DOUT[4] to read_data[388]). The A_CLK slew and port-buffer misses and the clock-pin
-slew (269.64 ps at typical on 16 pins) are those of run 23's layout, which run 34 keeps.
+slew (269.64 ps at typical on 16 pins) are those of run 23's layout, which run 34 keeps. The verdict was::
+
+    SIGNOFF FAIL rescaler (not signed off): 24 passed; failed: routing, lvs, parasitics; open: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults
+
+Routing, LVS and parasitics failed only on their pending rows, which run 33's opens had put there and which
+name nothing that fails now ("nothing fails under the pending row rescaler:routing: remove the row"). Their own
+items all passed, and the rows are gone. The die-area goal and 'lock' passed. The own clock report on run 34's
+extraction gives ``clk_core`` skew 0.974 ns against 0.60 ns, as on run 23's layout.

@@ -21,7 +21,9 @@ passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, 
 clock report failed on `clk_core` skew. Excerpts are in `runs/r13_excerpts.txt`, and `runs/signoff.csv` holds
 that run's recorded figures. Rows marked run 34 are from sign-off of the ECO stage run through `make` on run
 23's routed database (`runs/r14_eco_stage.rst`, `runs/r15_layout_findings.rst`), which is no release run, since
-the routed database was copied into its clean clone. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, was
+the routed database was copied into its clean clone. Its verdict was "SIGNOFF FAIL rescaler (not signed off): 24
+passed; failed: routing, lvs, parasitics; open: slack, clocks, electrical", where routing, LVS and parasitics
+failed only on pending rows left from an earlier run, which named nothing failing and have been removed. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, was
 stopped in global route repair for want of time; none of its figures is signed off.
 
 | Target | Specification | Measured | Run, commit |

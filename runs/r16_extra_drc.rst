@@ -1,0 +1,20 @@
+Extra DRC rules
+===============
+
+Sign-off leaves the kit's extra DRC rules out of a block of over 10,000 cells. They were run once, in full, on
+run 23's GDS (commit 40a990f, the last layout of a complete clean ``make signoff``), with
+``signoff run signoff/rescaler_extra_rules.toml --only drc -j 2 --out build/signoff_extra``. The configuration
+sets ``extra_rules = true`` and a patience of 10, since the extra rules run on one core. The run took 5 h 18 min,
+of which the maximal rule deck took 5 h 14 min::
+
+    PASS  drc          3 of 3 items passed, 19107 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    Number of DRC errors for maximum rule set: 0
+
+No marker was found in any of the 272 rule categories of the maximal deck, nor in the main rules run alongside
+it. The SRAMs were checked as black boxes, and density was not checked, as in the main sign-off runs.
+
+This is not the release GDS: no release was made in this round (run 31 was stopped before sign-off). The layouts
+since then differ from run 23's by the ECO's cells and wires (run 34) or by the flow changes of run 31, and
+have not had the extra rules.

@@ -46,6 +46,7 @@ stopped in global route repair for want of time; none of its figures is signed o
 | Equivalence, crossings, structure | pass | pass | run 23 |
 | Scan shift through every chain (own check) | all eight chains | 8 chains, 8,051 flops, no mismatch | run 23 |
 | Four-state reset simulation (own check) | no unknown control output | pass | run 23 |
+| DRC, IHP extra rules | no marker | 0 markers on run 23's GDS | `runs/r16_extra_drc.rst` |
 | DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items; after the ECO, DRC and LVS pass | run 23; run 34 |
 | Antennas, routing checker | none | none | run 23 |
 | Global-route overflow | 0, or a few left to the detailed router | 0; 16 at one channel mouth | run 22; run 31 |
@@ -75,8 +76,8 @@ Open, each in `signoff/pending` with its figure and the attempts on record:
   Metal4 and Metal5, which removed that detour on run 23's tree (run 32).
 - Release 1.0 has not been made: run 31, which would give its record, was stopped in global route repair before
   sign-off. The block is not signed off.
-- The kit's extra DRC rules were run on run 23's GDS (`signoff/rescaler_extra_rules.toml`); the run had not
-  finished after more than five hours on one core, and gave no result.
+- The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one
+  core), but have not run on a later layout.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

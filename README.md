@@ -78,6 +78,9 @@ Open, each in `signoff/pending` with its figure and the attempts on record:
   sign-off. The block is not signed off.
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one
   core), but have not run on a later layout.
+- A weakness seen in CI: with every core busy with other runs, the mutants check once caught 25 of 30 mutants
+  (below its 85% bar) instead of 26, missing the inversion of `product_valid_q` in the vertical accumulator's
+  busy term; on a quiet machine it was caught in every run. The cause was not traced.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

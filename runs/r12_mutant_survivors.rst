@@ -24,5 +24,22 @@ Mutant     Change                                                   Why no port 
            pointer has crossed (control draw)                       handshake, which the 300 ns minimum rules out
 =========  =======================================================  ==================================================
 
-Mutant 3 (the render clock gate's enable) counts as equivalent only when the tool's proof finishes within about
-a minute. On a loaded machine it may not, and the all draw then falls to 25 of 30, below the 26 needed.
+Mutant 3 (the vertical accumulator's busy term, one of the render clock gate's enables) is caught by no run: it
+counts only when one of the tool's proofs ends within its CPU-time limit, as "equivalent" (its sequential proof,
+limited to 20 s) or as "set aside" (its proof that the change stays inside a power-saving enable, limited to 15 s).
+Without it the all draw is 25 of 30, below the 26 needed. The same sources gave, on 2026-12-26:
+
+=================================  ========  ====================================================
+Run of the mutants check           Jobs      Mutant 3
+=================================  ========  ====================================================
+sign-off at 07:24                  8         equivalent
+CI in a clean clone, 16:21         8         set aside (power-saving proof in 10.15 s)
+CI of the landing after it         8         survived: both proofs ran out of CPU time; check fails
+own run, quiet machine, 16:39      8         survived: both proofs ran out of CPU time; check fails
+own run beside a 4-thread route    8         set aside (power-saving proof in 12.28 s)
+own run beside an 8-thread place   4         equivalent (power-saving proof in 11.62 s)
+=================================  ========  ====================================================
+
+``make ci`` therefore runs the function checks at four jobs. This is a margin on the tool's time limit, not a
+cure: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
+enable, was never decided within the limit.

@@ -1,8 +1,12 @@
 # global routing capacity per layer: Metal2 carries the pin access of cells and macros. Metal3 and Metal5 keep
 # room for the wires that leave the east lower channel at its spine end, where 120 overflows remained with 0.50
-# and 0.15, and 66 with 0.40 and 0.15.
+# and 0.15, and 66 with 0.40 and 0.15. With 0.30 on Metal3, run 31's tree ended global routing with 16 overflows
+# there after 91 extra iterations (19 minutes), and the repair that follows then made no progress in 70 minutes:
+# each buffer it placed rerouted the changed nets incrementally, and with overflow left every such reroute ran
+# the router's maze passes over the whole grid. With 0.20 the same tree routed in under 4 minutes without
+# overflow, and repair_design took under 2 minutes (4 threads).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 # clock nets keep to Metal4 and Metal5, which the signals leave three quarters free: on Metal3 the router took
@@ -15,5 +19,6 @@ set antenna_margin 30
 set route_iterations 64
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 # a few overflowed gcells are left to the detailed router, whose result must have no marker: run 31 ended global
-# routing with 16, all at the west mouth of the east lower channel (x = 2095 um, y = 677 to 770 um)
+# routing with 16, all at the west mouth of the east lower channel (x = 2095 um, y = 677 to 770 um). Overflow left
+# here makes the repair after global routing slow (above).
 set global_route_overflow_limit 50

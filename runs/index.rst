@@ -46,18 +46,26 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 31   e7519e0      global rt  --           --        --            16            --        2     --            Layout findings
 33   18dbc3c      sign-off   -0.197       -0.5      pass (d)      --            --        2     --            Layout findings
 34   3665c13      sign-off   -0.197       -0.5      pass          --            0         2     --            Layout findings
+35   d9df3a9      cts        -0.237       -0.4      +0.050        --            --        2     1.533         Global-route repair stall
+36   d9df3a9      global rt  -1.344       -141.2    -0.458        16            --        2     --            Global-route repair stall
+37   d9df3a9 (e)  global rt  -1.456       -153.5    -0.399        0             --        2     --            Global-route repair stall
+38   d9df3a9 (e)  global rt  -1.325       -156.8    -0.101        0             --        2     --            Global-route repair stall
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
 (b) trial global route of the placed database (``make congestion``), which led to the keep-outs of run 14.
 (c) first global route of run 22's tree with clock nets on Metal4 and Metal5, without the repair that follows it.
 (d) on run 29's ECO database, in which 22 new nets had no wire (see the record).
+(e) with Metal3's global-route adjustment at 0.20 (run 37) and 0.10 (run 38); the flow took 0.20 at d06ca30.
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
 
 From run 21 the flow estimates each corner with sign-off's capacitance scale (1.12 at slow, 0.88 at fast) and
 clock wires as Metal4, so its slack is not comparable with the rows above it.
+
+Run 35 is the release run from a clean clone; its tree is the same file as run 31's. Runs 36 to 38 are the
+global-route stage on that tree, before its repair, at 4 and 3 threads.
 
 Runs 24 to 29 are the ECO stage on run 23's routed database at 4 threads, with slack from the extraction of the
 stage's own database as sign-off extracts it. Runs 25 to 28 gave no database and have no row.

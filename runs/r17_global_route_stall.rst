@@ -54,3 +54,20 @@ Slack is the slow-corner setup and fast-corner hold of clk_core on the global-ro
 took 0.20, which leaves the detailed router more of Metal3 than 0.10 does, and run 35 continued from its tree
 with it (commit d06ca30). Runs 36 to 38 were stopped after the repair's first step, and none of them was
 routed in detail.
+
+Run 35 then went through global routing without overflow and through repair_design (162 buffers, 127 cells
+resized) and the first setup pass (726 buffers inserted, 603 cells resized, "Unable to repair all setup
+violations"). Removing the 938 rebuffer cells of that pass, with the incremental router still on, crashed:
+
+::
+
+    setup repair: 938 rebuffer cells removed before the second pass
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# odb::dbNet::destroy(odb::dbNet*) in /usr/local/bin/openroad.bin
+     4# odb::dbNet::mergeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*) in /usr/local/bin/openroad.bin
+
+The stage now ends the incremental routing after the first pass, removes the chains with the router idle, routes
+the whole design again (held to the same overflow limit), and starts the incremental router again for the second
+setup pass and the hold repair (commit df7f3db). Run 35 continued from its tree with that script.

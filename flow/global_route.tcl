@@ -34,29 +34,13 @@ route_globally [file join $out global_route_congestion.rpt]
 estimate_parasitics -global_routing
 report_slack
 
-# repair on the routed estimate: slew and load first, then setup at the slow corner and hold at the fast one.
-# The global router follows the edits incrementally, except for the removal of the rebuffer chains that the first
-# setup pass strings (see repair.tcl): removing 938 of them with the incremental router on crashed in its net
-# callback (grt::GlobalRouter::removeNet, run 35). So the first pass's edits are routed, the chains removed with
-# the router idle, and the whole design routed again, which takes minutes without overflow.
+# repair on the routed estimate: slew and load first, then setup at the slow corner and hold at the fast one, with
+# the global router following the edits incrementally. Setup is repaired in one pass here, and the rebuffer cells
+# that it strings stay (the placement and tree stages remove them, see repair.tcl): removing them in this session
+# crashed in the router's net callback (grt::GlobalRouter::removeNet, run 35), with the incremental router on
+# and again after it had ended. The ECO stage repairs on the extracted wires later.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
-global_route -end_incremental -congestion_report_file [file join $out global_route_repair_congestion.rpt]
-set rebuffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match rebuffer* [$inst getName]]} {
-        lappend rebuffers [$inst getName]
-    }
-}
-puts "setup repair: [llength $rebuffers] rebuffer cells removed before the second pass"
-# remove_buffers with no name strips every buffer, the clock tree's too
-if {[llength $rebuffers]} {
-    remove_buffers {*}$rebuffers
-    route_globally [file join $out global_route_second_congestion.rpt]
-    estimate_parasitics -global_routing
-}
-global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin
 buffer_macro_pins

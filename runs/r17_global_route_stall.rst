@@ -68,6 +68,8 @@ violations"). Removing the 938 rebuffer cells of that pass, with the incremental
      4# odb::dbNet::mergeNet(odb::dbNet*) in /usr/local/bin/openroad.bin
      5# rsz::UnbufferMove::removeBuffer(sta::Instance*) in /usr/local/bin/openroad.bin
 
-The stage now ends the incremental routing after the first pass, removes the chains with the router idle, routes
-the whole design again (held to the same overflow limit), and starts the incremental router again for the second
-setup pass and the hold repair (commit df7f3db). Run 35 continued from its tree with that script.
+The stage was changed to end the incremental routing after the first pass, remove the chains with the router
+idle and route the whole design again (commit df7f3db). Run 35 continued with it and crashed the same way, at
+the same removal, with the same stack: the router's net callback stays on once it has routed in the session.
+The stage now repairs setup in one pass and keeps that pass's rebuffer cells (commit 2cb4700); the ECO stage
+repairs on the extracted wires later. Run 35 continued from its tree with that script.

@@ -38,6 +38,8 @@ CI of the landing after it         8         survived: both proofs ran out of CP
 own run, quiet machine, 16:39      8         survived: both proofs ran out of CPU time; check fails
 own run beside a 4-thread route    8         set aside (power-saving proof in 12.28 s)
 own run beside an 8-thread place   4         equivalent (power-saving proof in 11.62 s)
+CI in a clean clone, 17:32         4         set aside (the check took 501 s)
+own run beside an 8-thread route   4         equivalent
 =================================  ========  ====================================================
 
 ``make ci`` therefore runs the function checks at four jobs. This is a margin on the tool's time limit, not a

@@ -78,12 +78,12 @@ Open, each in `signoff/pending` with its figure and the attempts on record:
   sign-off. The block is not signed off.
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one
   core), but have not run on a later layout.
-- A weakness of the mutants check: the all draw reaches its bar (26 of 30) only when the tool's equivalence
-  proof of mutant 3, one of the render clock gate's enables, ends within its CPU-time limit; when it ends, it
-  finds that mutant equivalent. By the reasoning in `runs/r12_mutant_survivors.rst` (not a proof), the other
-  four survivors of that draw change no port either, so no test can catch them.
-  On 2026-12-26 the proof ran out of time in two of six runs, among them the CI of a landing, which then
-  failed. `make ci` runs the function checks at four jobs since; a CI run can still fail on it.
+- A weakness of the mutants check: the all draw reaches its bar (26 of 30) only when the tool's equivalence proof
+  of mutant 3, one of the render clock gate's enables, ends within its CPU-time limit; when it ends, it finds that
+  mutant equivalent. By the reasoning in `runs/r12_mutant_survivors.rst` (not a proof), the other four survivors
+  of that draw change no port either, so no test can catch them. On 2026-12-26 the proof ran out of time in two of
+  eight runs (none of the three at four jobs), among them the CI of a landing, which then failed. `make ci` runs
+  the function checks at four jobs since; a CI run can still fail on it.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

@@ -12,10 +12,7 @@ set_wire_parasitics
 source [file join $block_dir route.tcl]
 
 # global route; the overflow left is counted from the congestion report and held to the block's limit
-proc route_globally {report} {
-    # the router writes the report only where overflow remains: an older one must not be read
-    file delete -force $report
-    global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion
+proc count_overflow {report} {
     set overflow 0
     if {[file exists $report]} {
         set handle [open $report]
@@ -28,6 +25,19 @@ proc route_globally {report} {
     if {$overflow > $::global_route_overflow_limit} {
         fail "global route: $overflow overflows (congestion in $report)"
     }
+}
+proc route_globally {report} {
+    # the router writes the report only where overflow remains: an older one must not be read
+    file delete -force $report
+    global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion
+    count_overflow $report
+}
+# the end of incremental routing is held to the same limit: without -allow_congestion it stops the stage on any
+# overflow (GRT-0116, run 35, after the repair's buffers and legalization)
+proc end_incremental_routing {report} {
+    file delete -force $report
+    global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report -allow_congestion
+    count_overflow $report
 }
 pin_access
 route_globally [file join $out global_route_congestion.rpt]
@@ -45,7 +55,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -
 repair_timing -hold -hold_margin $hold_margin
 buffer_macro_pins
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $out global_route_repair_congestion.rpt]
+end_incremental_routing [file join $out global_route_repair_congestion.rpt]
 estimate_parasitics -global_routing
 
 # antenna diodes on the global routes

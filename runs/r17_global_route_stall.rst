@@ -73,3 +73,15 @@ idle and route the whole design again (commit df7f3db). Run 35 continued with it
 the same removal, with the same stack: the router's net callback stays on once it has routed in the session.
 The stage now repairs setup in one pass and keeps that pass's rebuffer cells (commit 2cb4700); the ECO stage
 repairs on the extracted wires later. Run 35 continued from its tree with that script.
+
+With one setup pass, run 35's stage then stopped at the end of the incremental routing, after the repair and
+legalization (one hold buffer; hold -0.341 ns left on a scan data pin, u_step_generator.origin_recip_q[3]):
+
+::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Without -allow_congestion the incremental router stops on any overflow. The global-route and ECO stages now end
+incremental routing with it and hold the overflow to the block's limit of 50, as the first routing is held
+(commit 9dacc87). Run 35 continued from its tree with that script.

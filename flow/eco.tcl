@@ -143,23 +143,7 @@ dict for {name net} $reroute {
     }
 }
 puts "eco: $added cells added, $resized resized, $moved moved, [dict size $reroute] nets to route again"
-# held to the global-route stage's overflow limit: without -allow_congestion any overflow stops the stage
-# (GRT-0116, run 35's global-route stage)
-set report [file join $out eco_congestion.rpt]
-file delete -force $report
-global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report -allow_congestion
-set overflow 0
-if {[file exists $report]} {
-    set handle [open $report]
-    foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
-        incr overflow $count
-    }
-    close $handle
-}
-puts "eco: global route ends with $overflow overflows, limit $global_route_overflow_limit"
-if {$overflow > $global_route_overflow_limit} {
-    fail "eco: $overflow global-route overflows (congestion in $report)"
-}
+global_route -end_incremental -congestion_report_file [file join $out eco_congestion.rpt]
 
 # nets that the repair made before the router followed the edits get no global route, and the detailed router
 # then leaves them unrouted without a marker (22 hold and fanout nets on run 29's layout). Each is made again
@@ -193,7 +177,7 @@ if {[llength $unrouted]} {
         }
         odb::dbNet_destroy $net
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental
     set unrouted [unrouted_nets $block 1]
     if {[llength $unrouted]} {
         fail "[llength $unrouted] nets have no global route: [lrange [lmap net $unrouted {$net getName}] 0 9]"

@@ -32,13 +32,6 @@ proc route_globally {report} {
     global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion
     count_overflow $report
 }
-# the end of incremental routing is held to the same limit: without -allow_congestion it stops the stage on any
-# overflow (GRT-0116, run 35, after the repair's buffers and legalization)
-proc end_incremental_routing {report} {
-    file delete -force $report
-    global_route -end_incremental -congestion_iterations 100 -congestion_report_file $report -allow_congestion
-    count_overflow $report
-}
 pin_access
 route_globally [file join $out global_route_congestion.rpt]
 estimate_parasitics -global_routing
@@ -55,7 +48,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -
 repair_timing -hold -hold_margin $hold_margin
 buffer_macro_pins
 detailed_placement
-end_incremental_routing [file join $out global_route_repair_congestion.rpt]
+# The incremental router writes no congestion report, and after the repair it ended run 35 with congestion on the
+# guides of 846 nets across the core (GRT-0115), which the route stage then refused. So it ends with congestion
+# allowed, and the whole design is routed again, held to the overflow limit from its report.
+global_route -end_incremental -allow_congestion
+route_globally [file join $out global_route_repair_congestion.rpt]
 estimate_parasitics -global_routing
 
 # antenna diodes on the global routes
@@ -109,5 +106,9 @@ check_constraints
 report_slack
 report_clock_arrivals
 report_cells
+# the route stage reads these routes: congested guides leave it none (run 35)
+if {![grt::have_routes]} {
+    fail "global route: the routes are congested or missing"
+}
 write_guides [file join $out global_route.guide]
 save_stage

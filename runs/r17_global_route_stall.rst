@@ -82,6 +82,14 @@ legalization (one hold buffer; hold -0.341 ns left on a scan data pin, u_step_ge
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-Without -allow_congestion the incremental router stops on any overflow. The global-route and ECO stages now end
-incremental routing with it and hold the overflow to the block's limit of 50, as the first routing is held
-(commit 9dacc87). Run 35 continued from its tree with that script.
+Without -allow_congestion the incremental router stops on any overflow. The stages were changed to end
+incremental routing with it and to count the overflow from the congestion report (commit 9dacc87). Run 35
+continued with that and passed the stage, but the count was wrong: the incremental router writes no congestion
+report, so the count read 0 while the router had printed "GRT-0115 Global routing finished with congestion".
+The route stage then refused the database ("the global route database holds no routes"): the guides of 846
+nets, spread over the core, were marked congested, and OpenROAD loads no routes from such a database.
+
+The global-route stage now ends incremental routing with congestion allowed, routes the whole design again
+(counted from that run's report, as the first routing is), and fails unless the routes that it saves load
+without congestion (commit 8e87ea1). The ECO stage is back to the routing ends of run 34. Run 35 continued from
+its tree with that script.

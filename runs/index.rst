@@ -50,6 +50,9 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 36   d9df3a9      global rt  -1.344       -141.2    -0.458        16            --        2     --            Global-route repair stall
 37   d9df3a9 (e)  global rt  -1.456       -153.5    -0.399        0             --        2     --            Global-route repair stall
 38   d9df3a9 (e)  global rt  -1.325       -156.8    -0.101        0             --        2     --            Global-route repair stall
+35   8e87ea1      global rt  -1.037       -3.3      -0.354        0             --        2     1.547         Run 35 sign-off
+35   8e87ea1      eco        -1.167       -1.2      +0.023        --            0         2     --            Run 35 sign-off
+35   8e87ea1      sign-off   -1.167       -1.2      +0.023        0             0         2     1.549         Run 35 sign-off
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.

@@ -6,55 +6,52 @@ It holds the channel's persistence database (256 time columns by 128 rows of 8-b
 cycle at 115 MHz, for a 2560 x 1440 panel at 60 Hz. It is a flat hard block on IHP SG13G2, placed unchanged in
 four channel slots.
 
-![routed layout, run 23](runs/route.png)
+![routed layout, run 35 (commit 8e87ea1), drawn from its GDS by scripts/layout_picture.py](runs/route.png)
 
-The design is **not signed off**. It is routed to GDS at full size with no DRC marker and a clean LVS (run 23).
-The closure work of runs 24 to 32 added a working ECO stage, port buffers, a clock buffer per SRAM, clock nets on
-Metal4 and Metal5 and a frozen outline; run 31, `make signoff` with the release bars from a clean clone, is the
-release candidate (see Status).
+The design is **not signed off**. Run 35, `make signoff` from a clean clone (commit 8e87ea1), routes it to GDS
+at full size with no DRC marker and a clean LVS, meets hold at every corner and electrical limits everywhere, and
+misses setup on one SRAM read endpoint and the clock-pin slew limit on 23 pins (see Status). No run with the
+release bars has been made, so release 1.0 does not exist.
 
 ## Targets and measured results
 
-Layout figures are from run 23 of `runs/index.rst`, the last complete `make signoff` from a clean checkout (commit
-40a990f, `THREADS=8 SIGNOFF_FLAGS=--record`), whose verdict was "SIGNOFF OPEN rescaler (not signed off): 25
-passed; open: slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record"; the own
-clock report failed on `clk_core` skew. Excerpts are in `runs/r13_excerpts.txt`, and `runs/signoff.csv` holds
-that run's recorded figures. Rows marked run 34 are from sign-off of the ECO stage run through `make` on run
-23's routed database (`runs/r14_eco_stage.rst`, `runs/r15_layout_findings.rst`), which is no release run, since
-the routed database was copied into its clean clone. Its verdict was "SIGNOFF FAIL rescaler (not signed off): 24
-passed; failed: routing, lvs, parasitics; open: slack, clocks, electrical", where routing, LVS and parasitics
-failed only on pending rows left from an earlier run, which named nothing failing and have been removed. Run 31, `make signoff --release` from a clean clone with the fixes of the layout findings, was
-stopped in global route repair for want of time; none of its figures is signed off.
+Layout figures are from run 35 of `runs/index.rst` (`runs/r18_run35_signoff.rst`): `make signoff` from a clean
+clone beside the locked limits, from an empty build folder, at commit 8e87ea1 (`THREADS=8`, sign-off with
+`--record` at 7 jobs), whose verdict was "SIGNOFF FAIL rescaler (not signed off): 26 passed; failed: electrical;
+open: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record". Electrical failed only on its
+pending row, whose items all passed; the row is removed. `runs/signoff.csv` holds that run's recorded figures.
+Rows that name run 23 (commit 40a990f, the previous clean `make signoff`) or run 34 (its ECO) are from layouts
+before run 35's flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -0.275 ns, 9 endpoints, TNS -0.928 ns (placed -0.393 ns, after the tree -0.008 ns, at global route -0.413 ns, on the flow's estimates); after the ECO -0.197 ns, 4 endpoints, TNS -0.475 ns | run 23; runs 21, 22; run 34 |
-| Setup by mode and corner (slow, typical, fast) | >= 0 | func -0.275, +1.691, +2.622 ns; shift +5.542, +6.483, +7.022 ns | run 23 |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.102, +0.045, -0.041 ns; shift +0.102, +0.045, -0.041 ns; 8 endpoints at fast; after the ECO every corner passes | run 23; run 34 |
-| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner | run 23 |
-| Shift mode setup, 40 ns | >= 0 | pass | run 23 |
-| Slew, load, fanout (Liberty and SDC) | within limits | SRAM data pins pass; A_CLK of banks 6 and 7 at 0.6145 ns (limit 0.5952) | run 23 |
-| A buffer at each port that switches | every port | 57 output ports driven straight by registers | run 23 |
-| Clock-pin slew at typical | <= 150 ps | 264.44 ps on 16 of 8,051 pins | run 23 |
-| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.969 ns, `clk_axi` 0.243 ns, `clk_wr` 0.030 ns | run 23 |
-| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.80 ns, `clk_axi` 3.30 ns, `clk_wr` 0.95 ns | run 23 |
-| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, run 23 |
-| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, run 23 |
-| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and on both netlists | bench and gate simulation, run 23 |
-| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% | run 23 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | run 23 |
-| Equivalence, crossings, structure | pass | pass | run 23 |
-| Scan shift through every chain (own check) | all eight chains | 8 chains, 8,051 flops, no mismatch | run 23 |
-| Four-state reset simulation (own check) | no unknown control output | pass | run 23 |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -1.167 ns on 1 of 16,721 endpoints (bank 7 A_DOUT[16] to read_data[464]); placed -0.393 ns, after the tree -0.237 ns, at global route -1.037 ns on the flow's estimates | run 35 |
+| Setup by mode and corner (slow, typical, fast) | >= 0 | func -1.167, +1.836, +2.708 ns; shift +5.573, +6.507, +7.044 ns | run 35 |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.150, +0.088, +0.023 ns; shift +0.150, +0.088, +0.023 ns | run 35 |
+| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner; port skew passes for every clock | run 35 |
+| Shift mode setup, 40 ns | >= 0 | pass | run 35 |
+| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (worst slew 2.272 ns against 2.507 at slow) | run 35 |
+| A buffer at each port that switches | every port | pass: no port meets logic without a buffer | run 35 |
+| Clock-pin slew at typical | <= 150 ps | 281.22 ps on 23 of 8,051 pins | run 35 |
+| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.652 ns (run 23: 0.969 ns), `clk_axi` 0.239 ns, `clk_wr` 0.134 ns | run 35 |
+| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.54 ns, `clk_axi` 3.42 ns, `clk_wr` 0.95 ns (latest register arrival) | run 35 |
+| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, run 35 |
+| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, run 35 |
+| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and on both netlists | bench and gate simulation, run 35 |
+| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% | run 35 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (mutant 3 proved equivalent), 17 of 20 | run 35 |
+| Equivalence, crossings, structure | pass | pass | run 35 |
+| Scan shift through every chain (own check) | all eight chains | pass, and the check rejects its bad input | run 35 |
+| Four-state reset simulation (own check) | no unknown control output | pass | run 35 |
 | DRC, IHP extra rules | no marker | 0 markers on run 23's GDS | `runs/r16_extra_drc.rst` |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items; after the ECO, DRC and LVS pass | run 23; run 34 |
-| Antennas, routing checker | none | none | run 23 |
-| Global-route overflow | 0, or a few left to the detailed router | 0; 16 at one channel mouth | run 22; run 31 |
-| Static IR drop, VDD and VSS | <= 3% | 1.41 mV (0.12%) on VDD, 1.83 mV (0.15%) on VSS, fed at a 100 um TopMetal2 grid | run 23 |
-| Power, workload at 115 MHz | reported | 53.4 mW (clock 29.7, sequential 18.3, combinational 2.7, macros 2.73 from their Liberty views, leakage 0.03) | run 23 |
-| TopMetal2 shapes (own check) | none | none | run 23 |
-| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 98,984 placed | run 23; run 9 |
-| Utilization, final, with the macros | <= 70% | 64.4% | run 23 |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 35 |
+| Antennas, routing checker | none | none | run 35 |
+| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair; 16 at one channel mouth with Metal3 at 0.30 | run 35; run 31 |
+| Static IR drop, VDD and VSS | <= 3% | 1.87 mV (0.16%) on VDD, 1.43 mV (0.12%) on VSS, fed at a 100 um TopMetal2 grid | run 35 |
+| Power, workload at 115 MHz | reported | 59.8 mW (run 23's layout: 53.4 mW) | run 35 |
+| TopMetal2 shapes (own check) | none | none | run 35 |
+| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 99,363 placed after global-route repair | run 35; run 9 |
+| Utilization, final, with the macros | <= 70% | 64.9% (own clock report) | run 35 |
 | Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2) | run 23 |
 | Hand-off views checked (own checks) | abstract true to the GDS; models within 0.02 ns of the block at every data port | pass on run 22's final database, and each check rejects its bad copy | `make views` in the working build, run 22's layout |
 
@@ -64,18 +61,19 @@ Closed: the specification, interface, memory map and review table; the full RTL 
 and the twelve-run bench with both goals met, no memory-map mismatch, 99% coverage and 26 of 30 mutants; the
 constraints by mode; the flow from synthesis through scan, floorplan, placement, clock trees, global and
 detailed routing, an ECO stage on extracted parasitics, antenna repair, fill and GDS; `make signoff` from a clean
-checkout (run 23); the hand-off views with their manifest and their own checks; the integration notes.
+clone (run 35); electrical limits, with a buffer at each macro clock pin and each switching port (run 35); the
+hand-off views with their manifest and their own checks; the integration notes.
 
 Open, each in `signoff/pending` with its figure and the attempts on record:
-- `rescaler:slack`: setup -0.275 ns (run 23), -0.197 ns on 4 SRAM read endpoints of banks 6 and 7 after the ECO
-  (run 34); hold -0.041 ns at the fast corner (run 23), met at every corner after the ECO (run 34).
-- `rescaler:electrical`: slew at the A_CLK pins of banks 6 and 7, and 57 output ports without a buffer (run 23).
-  Run 31's flow buffers each macro clock pin and every switching port.
-- `rescaler:clocks` and `check-clocks`: clock-pin slew of 264.44 ps and `clk_core` skew of 0.969 ns (run 23), both
-  from clock nets that global route took round the east channel mouths on Metal3. Run 31 routes clock nets on
-  Metal4 and Metal5, which removed that detour on run 23's tree (run 32).
-- Release 1.0 has not been made: run 31, which would give its record, was stopped in global route repair before
-  sign-off. The block is not signed off.
+- `rescaler:slack`: setup -1.167 ns on one endpoint, bank 7 A_DOUT[16] to read_data[464], through an
+  sg13g2_nand2_2 that drives a 455 fF wire (run 35); hold is met at every corner. Earlier layouts: -0.275 ns on 9
+  endpoints (run 23), -0.197 ns on 4 after its ECO (run 34).
+- `rescaler:clocks`: clock-pin slew of 281.22 ps on 23 pins at typical (run 35; 264.44 ps on 16 pins in run 23).
+  Run 35's global-route stage still reports 20 clock nets routed over twice their box, up to 2.0 mm, with clock
+  nets held to Metal4 and Metal5.
+- `check-clocks`: `clk_core` skew 0.652 ns against 0.60 in the own clock report (run 35; 0.969 ns in run 23).
+- Release 1.0 has not been made: sign-off does not take `--release` and `--record` in one run, and run 35 made
+  the record; a run with the release bars would fail on the open items above. The block is not signed off.
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one
   core), but have not run on a later layout.
 - A weakness of the mutants check: the all draw reaches its bar (26 of 30) only when the tool's equivalence proof

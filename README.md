@@ -53,7 +53,7 @@ before run 35's flow.
 | Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 99,363 placed after global-route repair | run 35; run 9 |
 | Utilization, final, with the macros | <= 70% | 64.9% (own clock report) | run 35 |
 | Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2) | run 23 |
-| Hand-off views checked (own checks) | abstract true to the GDS; models within 0.02 ns of the block at every data port | pass on run 22's final database, and each check rejects its bad copy | `make views` in the working build, run 22's layout |
+| Hand-off views checked (own checks) | abstract true to the GDS; models within 0.02 ns of the block at every data port | pass on run 35's final database (470 port slacks per corner), and each check rejects its bad copy; manifest in `runs/views_manifest.txt` | `make views` in run 35's clean clone, commit 8e87ea1 |
 
 ## Status
 

@@ -3,7 +3,7 @@ Rescaler integration notes
 
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
 document states what the chip must provide and respect around it in each slot. Ports and registers are in the
-Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 23 of
+Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 35 of
 the run table unless another run is named.
 
 Outline and pins
@@ -46,8 +46,8 @@ vias to TopMetal1              at every crossing of a strap with a block strap o
 =============================  ==============================================================================
 
 The block's IR-drop figure counts from those crossings, which are its feed points in the sign-off analysis
-(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.41 mV on ``VDD`` and 1.83 mV on ``VSS``
-(0.15% of 1.2 V) at 53.4 mW, which is 44.5 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
+(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.87 mV on ``VDD`` and 1.43 mV on ``VSS``
+(0.16% of 1.2 V) at 59.8 mW, which is 49.8 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
 therefore left to the chip grid from the pads down to TopMetal2. The eight SRAMs' share of the power
 (2.7 mW) comes from their Liberty views and is an estimate; the SRAM datasheet's typical read current is
 higher, and the chip should budget up to 160 mA a supply for each slot, as the block's grid is sized.

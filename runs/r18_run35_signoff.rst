@@ -61,3 +61,11 @@ scan shift (and its bad case) passed; the clock report failed::
     fail: clk_core skew 0.652 ns is over the limit of 0.60 ns
 
 The clock report's bad case (lowered limits) was rejected, as it must be.
+
+The failing net, read from run 35's final database: ``_244512_`` (sg13g2_nand2_2) stands at (2226.24, 695.52)
+um, inside the east lower channel, and drives net ``_030269_`` to ``wire12785`` (sg13g2_buf_8) at (2073.12,
+680.40) um, west of that channel's mouth, 153 um away; the extracted load is 455 fF. The same net was the only
+source of the overflowed gcell at (2095.2, 676.8) to (2102.4, 684.0) um in run 31's global route ("capacity:0
+usage:1"), the gcell row that the top edge of bank 7's macro (682.62 um) cuts at the mouth. The route's length
+was not measured. Placement estimates, which the ECO uses for the nets it changes, see the 153 um and not the
+route, which is why its repair reported the path met.

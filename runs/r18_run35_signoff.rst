@@ -6,7 +6,15 @@ commit d9df3a9 through the clock tree, and continued at each fix of the global-r
 r17_global_route_stall.rst``) to commit 8e87ea1, where every stage from global routing on ran (8 threads). Its
 tree is the same file as run 31's. Sign-off ran with ``--record`` at 7 jobs, since sign-off refuses
 ``--release`` and ``--record`` in one run ("CI and releases compare figures with the record; write it in a run
-of your own"); ``runs/signoff.csv`` is that run's record. No run with the release bars has been made on it.
+of your own"); ``runs/signoff.csv`` is that run's record. The release-bar run followed at commit 84e4639, whose
+flow is the same as 8e87ea1's (the commits between change only documents, records and the pending list), on the
+same build folder at 7 jobs::
+
+    SIGNOFF FAIL rescaler (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, rebuilt,
+    levels, faults
+
+Its record check passed (17 of 17 figures within 2% of ``runs/signoff.csv``), electrical passed with the stale
+row removed, and slack and clocks failed on the same items as below. This is release 1.0, not signed off.
 
 Verdict::
 

@@ -10,8 +10,10 @@ four channel slots.
 
 The design is **not signed off**. Run 35, `make signoff` from a clean clone (commit 8e87ea1), routes it to GDS
 at full size with no DRC marker and a clean LVS, meets hold at every corner and electrical limits everywhere, and
-misses setup on one SRAM read endpoint and the clock-pin slew limit on 23 pins (see Status). No run with the
-release bars has been made, so release 1.0 does not exist.
+misses setup on one SRAM read endpoint and the clock-pin slew limit on 23 pins (see Status). Release 1.0 is this
+layout: the release-bar run of run 35 at commit 84e4639 gave "SIGNOFF FAIL rescaler (not signed off): 28 passed;
+failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults", with the record check passing against
+`runs/signoff.csv`. It goes to the chip team from this best routed database, not signed off.
 
 ## Targets and measured results
 
@@ -72,8 +74,9 @@ Open, each in `signoff/pending` with its figure and the attempts on record:
   Run 35's global-route stage still reports 20 clock nets routed over twice their box, up to 2.0 mm, with clock
   nets held to Metal4 and Metal5.
 - `check-clocks`: `clk_core` skew 0.652 ns against 0.60 in the own clock report (run 35; 0.969 ns in run 23).
-- Release 1.0 has not been made: sign-off does not take `--release` and `--record` in one run, and run 35 made
-  the record; a run with the release bars would fail on the open items above. The block is not signed off.
+- Release 1.0 is run 35's layout, not signed off. Sign-off takes `--release` and `--record` only in runs of their
+  own: the record run at 8e87ea1 wrote `runs/signoff.csv`, and the release-bar run at 84e4639 (no flow change
+  between the two) failed only on slack and clocks, as above. `runs/r18_run35_signoff.rst` has both verdicts.
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one
   core), but have not run on a later layout.
 - A weakness of the mutants check: the all draw reaches its bar (26 of 30) only when the tool's equivalence proof

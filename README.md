@@ -18,7 +18,8 @@ failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults", with th
 ## Targets and measured results
 
 Layout figures are from run 35 of `runs/index.rst` (`runs/r18_run35_signoff.rst`): `make signoff` from a clean
-clone beside the locked limits, from an empty build folder, at commit 8e87ea1 (`THREADS=8`, sign-off with
+clone beside the locked limits, from an empty build folder, at commit 8e87ea1 (synthesis to the clock tree built
+at d9df3a9, whose flow up to there is the same; `THREADS=8`, sign-off with
 `--record` at 7 jobs), whose verdict was "SIGNOFF FAIL rescaler (not signed off): 26 passed; failed: electrical;
 open: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record". Electrical failed only on its
 pending row, whose items all passed; the row is removed. `runs/signoff.csv` holds that run's recorded figures.

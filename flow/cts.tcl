@@ -19,6 +19,100 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set_propagated_clock [all_clocks]
 repair_clock_nets
 
+# the tree builder left leaf buffers outside the channels between facing macros, at a channel's mouth or end or
+# below the lower macro, up to 266 um from their registers (run 35: 49 leaf nets over 60 um), and each such leaf
+# net then ran round a macro, where Metal2 to Metal4 are blocked: up to 2.0 mm of wire for a 183 um box, 23
+# register clock pins over the slew limit, and the latest registers of clk_core. A leaf buffer farther than the
+# cluster diameter from the centre of its registers moves, with its dummy load, to the nearest row site beside
+# that centre; the level above then drives it over the longer wire, as one load of a strong buffer.
+proc place_leaves_at_registers {limit} {
+    set block [ord::get_db_block]
+    set limit_dbu [expr {round($limit * [$block getDbUnitsPerMicron])}]
+    set rows {}
+    foreach row [$block getRows] {
+        lappend rows [list [$row getBBox] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    set leaves 0
+    set moved 0
+    set farthest 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver NULL
+        set registers {}
+        set dummies {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } elseif {[string match $::cts_register_pattern [[$inst getMaster] getName]]} {
+                lappend registers $inst
+            } else {
+                set other 1
+            }
+        }
+        if {$driver eq "NULL" || $other || ![llength $registers]} {
+            continue
+        }
+        set tree_cell 0
+        foreach pattern $::tree_cells {
+            if {[string match $pattern [[$driver getMaster] getName]]} {
+                set tree_cell 1
+            }
+        }
+        if {!$tree_cell} {
+            continue
+        }
+        incr leaves
+        set cx 0.0
+        set cy 0.0
+        foreach inst $registers {
+            set box [$inst getBBox]
+            set cx [expr {$cx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set cy [expr {$cy + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set cx [expr {$cx / [llength $registers]}]
+        set cy [expr {$cy / [llength $registers]}]
+        set box [$driver getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $cx) + abs(([$box yMin] + [$box yMax]) / 2.0 - $cy)}]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance <= $limit_dbu} {
+            continue
+        }
+        set width [[$driver getMaster] getWidth]
+        set best {}
+        foreach row $rows {
+            lassign $row rbox orient site
+            if {[$rbox dx] < 3 * $width} {
+                continue
+            }
+            set x [expr {min(max($cx - $width / 2.0, [$rbox xMin]), [$rbox xMax] - 2 * $width)}]
+            set x [expr {[$rbox xMin] + int(($x - [$rbox xMin]) / $site) * $site}]
+            set cost [expr {abs($x + $width / 2.0 - $cx) + abs(([$rbox yMin] + [$rbox yMax]) / 2.0 - $cy)}]
+            if {![llength $best] || $cost < [lindex $best 0]} {
+                set best [list $cost $x [$rbox yMin] $orient]
+            }
+        }
+        lassign $best - x y orient
+        $driver setOrient $orient
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        foreach dummy $dummies {
+            $dummy setOrient $orient
+            $dummy setLocation [expr {$x + $width}] $y
+            $dummy setPlacementStatus PLACED
+        }
+        incr moved
+    }
+    puts [format "leaf buffers: %d of %d leaf nets moved to their registers, farthest %.1f um before" $moved $leaves \
+        [expr {$farthest / [$block getDbUnitsPerMicron]}]]
+}
+place_leaves_at_registers $cts_cluster_diameter
+
 # the tree builder hangs some registers straight on a branch net, far from its driver (run 19: 1,277 registers,
 # 605 of them over 100 um away). They arrive early, which cost hold on the scan paths from them, and the farthest
 # took 278 ps of clock slew at the typical corner. Each register farther than the set distance from its branch

@@ -29,7 +29,8 @@ proc count_overflow {report} {
 proc route_globally {report} {
     # the router writes the report only where overflow remains: an older one must not be read
     file delete -force $report
-    global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion
+    global_route -congestion_iterations 100 -congestion_report_file $report -verbose -allow_congestion \
+        -critical_nets_percentage $::global_route_critical_nets
     count_overflow $report
 }
 pin_access

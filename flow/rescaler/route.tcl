@@ -13,6 +13,10 @@ set_global_routing_layer_adjustment Metal5 0.0
 # clock nets round the channel mouths, one of them 2.5 mm for a 200 um span
 set_routing_layers -signal $signal_layers -clock Metal4-Metal5
 set clock_detour_allowance 100
+# the worst slack's nets go first where a channel mouth runs full: the west mouth of the east lower channel carries
+# about 330 horizontal wires on its 428 Metal3 and Metal5 tracks (run 35), and the router took that channel's
+# worst read net round bank 7 (1.9 mm for a 153 um span, 455 fF), which was the only setup miss at sign-off
+set global_route_critical_nets 10
 
 # antenna repair keeps a margin on the ratio, since the router's final wires run longer than the guides
 set antenna_margin 30

@@ -1,0 +1,88 @@
+Clock leaves and channel mouths
+===============================
+
+Run 35 failed sign-off on one setup endpoint and on 23 register clock pins. Both causes were read from its
+databases with ``scripts/probe_layout.py`` (crossings, leaves and detours) and OpenROAD sessions on run 35's
+``cts.odb`` and ``final.odb``.
+
+Findings on run 35
+------------------
+
+**The failing read net runs round bank 7.** Net ``_030269_``, from ``_244512_`` (sg13g2_nand2_2, inside the east
+lower channel at 2226.24, 695.52 um) to ``wire12785`` (sg13g2_buf_8 at 2073.12, 680.40 um, west of the channel's
+mouth), has 1,922 um of routed wire for a 153 um span. Its route leaves the channel at its east end (x = 2910.7
+um), runs down the core edge beside bank 7 and back west along y = 488 um under the macro, and up to the buffer.
+
+**The mouth is full.** Horizontal wires of the routed layout that cross a vertical line in the west mouth of the
+east lower channel (y 682.62 to 772.62 um, 214 tracks on each of Metal3 and Metal5):
+
+==========  ======  ======
+x (um)      Metal3  Metal5
+==========  ======  ======
+2090.0      147     182
+2094.0      160     186
+2099.0      173     181
+2108.0      167     172
+2120.0      154     168
+2150.0      125     172
+==========  ======  ======
+
+A TopMetal1 strap pair stands in that mouth (VSS at x 2101.07 to 2105.07 um, VDD at 2111.08 to 2115.06 um), and
+at each rail it crossed it had a via stack from Metal1 up, 4 um by 0.44 um on Metal2 to Metal5, which takes two
+of every nine horizontal tracks there. Between the two straps the routes used 167 and 172 tracks, the most that
+the stacks leave. Of the 346 crossings at x = 2094 um, 113 are nets between two long-wire buffers, 67 carry bank
+7's read data from its pin buffers, 48 drive its input pin buffers and 33 run from long-wire buffers to logic;
+15 are clock nets. No other mouth has a strap in it.
+
+**The tree builder left leaf buffers outside the channels.** Of 2,240 clock nets whose loads are registers (and
+dummy loads), 49 had their driver over 60 um from the centre of their registers, 23 over 150 um. The farthest
+stood at y = 478 um, below the lower macros, for registers in the lower channels at y = 716 to 735 um (15 leaf
+nets, 247 to 266 um), or at a channel's mouth or end (x = 841, 2091, 2098, 56 or 2875 um) for registers up to
+224 um along the channel. Because Metal2 and Metal4 are blocked over the macros and Metal5 runs across them, a
+leaf net from below a macro to its channel runs round the macro: ``clknet_leaf_260_clk_core_regs`` (buffer at
+2338.56, 476.28 um, three registers at y = 722 to 737 um) had 1,458 um of wire, ``clknet_leaf_262_clk_core_regs``
+(buffer in the mouth at 2091.84 um, registers 140 to 170 um east of it) 1,995 um. The leaves were already there
+in the tree stage's database, so the tree builder's own placement of the leaf buffers is the cause, not later
+legalization: the lower channels' rows were 31 to 36% used at placement.
+
+Fixes
+-----
+
+1. The tree stage moves each leaf buffer farther than the cluster diameter (40 um) from the centre of its
+   registers to the nearest row site beside that centre, with its dummy load. The level above then drives it over
+   the longer wire, as one load of a strong buffer, so the detours that remain are on branch nets. Run 39's tree
+   stage moved 268 of 1,835 leaf nets (the farthest 299.9 um away) before legalization; after the stage no leaf
+   buffer stands over 40 um from its registers' centre (9 over 30 um).
+2. Global routing takes the tenth of the nets with the worst slack first (``-critical_nets_percentage 10``), so
+   that timing-critical nets keep the direct tracks through a full mouth.
+3. (Run 40.) The power grid leaves out the rail via stacks within 40 um of each channel's mouth, which frees the
+   two tracks in nine that they took at the strap pair in the east lower channel's mouth. The floorplan stage
+   removed 288 rail vias, each level of a stack counted once (``channel mouths: 4 mouths, 288 rail vias
+   removed``). The channel's rails
+   are fed by the straps every 99 um along it and in the spine.
+
+Run 39
+------
+
+Fixes 1 and 2 on run 35's placement (the same file), from commit 9c0dba6, at 8 threads.
+
+===========================================  ==============  ==============
+Figure                                       run 35          run 39
+===========================================  ==============  ==============
+tree stage: setup WNS / TNS (ns)             -0.237 / -0.4   -0.231 / -0.5
+tree stage: clk_core register spread (ns)    0.440           0.420
+global route: setup WNS / TNS (ns)           -1.037 / -3.3   -0.034 / -0.2
+global route: failing setup endpoints        34              15
+global route: hold WNS (ns)                  -0.354          +0.014
+global route: clock nets over twice box      20              5
+global route: clk_core register spread (ns)  1.058           0.639
+global route: overflow                       0               0
+cell area after global route (um2)           1,546,818       1,542,953
+===========================================  ==============  ==============
+
+The five clock detours left at global route are branch and macro-clock nets, none of them a leaf:
+``delaynet_4_clk_core`` (1,593 um for a 654 um box), ``delaynet_5_clk_core``, ``clknet_7_71_0_render_clk``,
+``clknet_7_87_0_clk_core_regs`` and ``clknet_7_14_0_clk_core_regs``.
+
+Global routing with critical nets first took 2 min 8 s before the repair and 2 min 46 s after it (3 min 52 s for
+the first in run 35); the whole stage took 1,864 s (1,930 s in run 35).

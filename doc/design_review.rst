@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it, and later by a second reading
-of the plan against the requirements. Each finding below is a concrete failing case. The table gives the
+The first findings are faults of the plan found before design work, by readings of the plan against the
+requirements; the later ones come from readings of the layout, the scripts and the run records. Each finding below is a concrete failing case. The table gives the
 fix that the specification now carries and the testbench run or flow run that covers it. Testbench runs
 are named by their plusargs.
 
@@ -183,3 +183,19 @@ is judged on the run named in the last column.
      - medium
      - The closing run is made from a clean clone laid out as continuous integration lays it out.
      - sign-off ``lock`` of the closing run
+   * - 22
+     - The tree builder leaves leaf buffers outside the channels between facing macros: below the lower macros
+       or at a channel's mouth or end, up to 266 um from their registers (49 leaf nets over 60 um in run 35).
+       Metal2 and Metal4 are blocked over the macros, so such a leaf net runs round a macro (up to 2.0 mm of
+       wire), and 23 register clock pins miss the slew limit.
+     - high
+     - The tree stage moves each leaf buffer farther than the cluster diameter from its registers' centre to
+       the nearest row site beside it, with its dummy load.
+     - tree and global-route reports, sign-off ``clocks`` and the own clock report of the closing run
+   * - 23
+     - The west mouth of the east lower channel runs full (about 330 horizontal wires on 428 tracks in run 35),
+       and the global router picks the nets that go round without regard to timing: the worst read net of bank
+       7 took 1.9 mm round the macro for a 153 um span, the only setup miss at sign-off.
+     - high
+     - Global routing takes the tenth of the nets with the worst slack first.
+     - sign-off ``slack`` of the closing run

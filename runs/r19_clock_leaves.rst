@@ -55,7 +55,7 @@ Fixes
    buffer stands over 40 um from its registers' centre (9 over 30 um).
 2. Global routing takes the tenth of the nets with the worst slack first (``-critical_nets_percentage 10``), so
    that timing-critical nets keep the direct tracks through a full mouth.
-3. (Run 40.) The power grid leaves out the rail via stacks within 40 um of each channel's mouth, which frees the
+3. Tried in run 40, not taken: the power grid leaves out the rail via stacks within 40 um of each channel's mouth, which frees the
    two tracks in nine that they took at the strap pair in the east lower channel's mouth. The floorplan stage
    removed 288 rail vias, each level of a stack counted once (``channel mouths: 4 mouths, 288 rail vias
    removed``). The channel's rails
@@ -80,9 +80,37 @@ global route: overflow                       0               0
 cell area after global route (um2)           1,546,818       1,542,953
 ===========================================  ==============  ==============
 
+Route stage: 0 markers after detailed routing and its antenna round (3,339 s). The extraction of the routed
+database as sign-off extracts it gave setup +0.149 ns (run 35: -1.177 ns on 1 endpoint) and hold -0.011 ns on 2
+endpoints at the fast corner (run 35: -0.011 ns on 10), before the ECO stage. Read with the layout probe from
+run 39's ``route.odb``: 65 nets are routed over twice their box and 100 um, 5 of them clock nets (run 35's final
+database: 90), and 164 Metal3 and 175 Metal5 wires cross the east lower channel's west mouth at x = 2094 um
+(run 35: 160 and 186).
+
 The five clock detours left at global route are branch and macro-clock nets, none of them a leaf:
 ``delaynet_4_clk_core`` (1,593 um for a 654 um box), ``delaynet_5_clk_core``, ``clknet_7_71_0_render_clk``,
 ``clknet_7_87_0_clk_core_regs`` and ``clknet_7_14_0_clk_core_regs``.
 
 Global routing with critical nets first took 2 min 8 s before the repair and 2 min 46 s after it (3 min 52 s for
 the first in run 35); the whole stage took 1,864 s (1,930 s in run 35).
+
+Run 40
+------
+
+Fixes 1 to 3, from the floorplan on (commit 6bc6d58 on a branch), at 5 threads. Its placement and tree stages
+gave the same timing and clock reports as run 39's, so the two differ only in the grid at the mouths.
+
+===========================================  ==============  ==============
+Figure at global route                       run 39          run 40
+===========================================  ==============  ==============
+setup WNS / TNS (ns)                         -0.034 / -0.2   -0.216 / -1.8
+failing setup endpoints                      15              23
+hold WNS (ns)                                +0.014          +0.050
+clock nets over twice box                    5               3
+clk_core register spread (ns)                0.639           0.637
+Metal3 resources after derating              777,551         777,627
+===========================================  ==============  ==============
+
+Removing the stacks added 234 Metal2, 76 Metal3 and 522 Metal4 global-route resources in all, and the estimates moved within
+their usual noise. Since run 39 met setup on the extracted routes without it, fix 3 is not in the flow, and run
+40 was not routed.

@@ -53,6 +53,10 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 35   8e87ea1      global rt  -1.037       -3.3      -0.354        0             --        2     1.547         Run 35 sign-off
 35   8e87ea1      eco        -1.167       -1.2      +0.023        --            0         2     --            Run 35 sign-off
 35   8e87ea1      sign-off   -1.167       -1.2      +0.023        0             0         2     1.549         Run 35 sign-off
+39   9c0dba6      cts        -0.231       -0.5      +0.050        --            --        2     1.530         Clock leaves and channel mouths
+39   9c0dba6      global rt  -0.034       -0.2      +0.014        0             --        2     1.543         Clock leaves and channel mouths
+40   6bc6d58 (f)  global rt  -0.216       -1.8      +0.050        0             --        2     --            Clock leaves and channel mouths
+39   9c0dba6      eco        +0.071       0.0       +0.029        --            0         2     --            Clock leaves and channel mouths
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -60,6 +64,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 (c) first global route of run 22's tree with clock nets on Metal4 and Metal5, without the repair that follows it.
 (d) on run 29's ECO database, in which 22 new nets had no wire (see the record).
 (e) with Metal3's global-route adjustment at 0.20 (run 37) and 0.10 (run 38); the flow took 0.20 at d06ca30.
+(f) a branch commit, not on main: the grid change at the channel mouths, which the flow did not take.
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
@@ -72,3 +77,8 @@ global-route stage on that tree, before its repair, at 4 and 3 threads.
 
 Runs 24 to 29 are the ECO stage on run 23's routed database at 4 threads, with slack from the extraction of the
 stage's own database as sign-off extracts it. Runs 25 to 28 gave no database and have no row.
+
+Run 39 is ``make signoff`` in a clean clone beside the locked limits, at 8 threads, whose build folder began with
+run 35's synthesis, floorplan and placement files (their stage inputs are the same at 9c0dba6, so make kept them)
+and built every stage from the clock tree on. Run 40 is a clean clone of a branch, from the floorplan on, at 5
+threads.

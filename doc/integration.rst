@@ -4,7 +4,8 @@ Rescaler integration notes
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
 document states what the chip must provide and respect around it in each slot. Ports and registers are in the
 Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 35 of
-the run table unless another run is named.
+the run table, the layout of release 1.0, unless another run is named. Run 39's layout (not released) has the same
+outline, pins, supply straps and port budgets, and draws 59.3 mW on the same workload.
 
 Outline and pins
 ----------------

@@ -40,8 +40,20 @@ own run beside a 4-thread route    8         set aside (power-saving proof in 12
 own run beside an 8-thread place   4         equivalent (power-saving proof in 11.62 s)
 CI in a clean clone, 17:32         4         set aside (the check took 501 s)
 own run beside an 8-thread route   4         equivalent
+run 35 record sign-off             7         equivalent
+run 35 release-bar sign-off        7         check passed (26 of 30)
 =================================  ========  ====================================================
 
+Later runs, on 2026-12-27, all in run 39's clone (``runs/r19_clock_leaves.rst``):
+
+=======================================================  ========  ============================================
+Run of the mutants check                                 Jobs      Mutant 3
+=======================================================  ========  ============================================
+sign-off beside ``make views`` and one extra-rule DRC    8         survived: check fails (25 of 30)
+record sign-off beside two extra-rule DRC runs           4         survived: check fails (25 of 30)
+release-bar sign-off beside one extra-rule DRC run       4         RELEASE_RESULT
+=======================================================  ========  ============================================
+
 ``make ci`` therefore runs the function checks at four jobs. This is a margin on the tool's time limit, not a
-cure: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
+cure, and the record sign-off of run 39 missed at four jobs on a loaded machine: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
 enable, was never decided within the limit.

@@ -114,3 +114,52 @@ Metal3 resources after derating              777,551         777,627
 Removing the stacks added 234 Metal2, 76 Metal3 and 522 Metal4 global-route resources in all, and the estimates moved within
 their usual noise. Since run 39 met setup on the extracted routes without it, fix 3 is not in the flow, and run
 40 was not routed.
+
+Run 39 sign-off
+---------------
+
+After the route stage, the ECO stage added 164 cells (hold and repair buffers) and resized one, routed them with
+0 markers, and its extraction gave setup +0.071 ns and hold +0.029 ns. ``make signoff`` then ran three times on
+the same layout in run 39's clone, each with its own verdict:
+
+1. At 9c0dba6, 8 jobs, while the views were built beside it::
+
+       SIGNOFF FAIL rescaler (not signed off): 26 passed; failed: mutants, slack, clocks; not applicable: frozen,
+       rebuilt, levels, faults, record
+
+   Slack and clocks failed only on their pending rows, which no longer had anything to cover
+   ("nothing fails under the pending row ...: remove the row"); the rows are removed. The mutants check caught 25
+   of 30 in the all draw: mutant 3's equivalence proof did not end within the tool's CPU-time limit.
+2. At ad28a28, with ``--record``, 4 jobs, while the kit's extra rules ran on two GDS files beside it::
+
+       SIGNOFF FAIL rescaler (not signed off): 28 passed; failed: mutants; not applicable: frozen, rebuilt,
+       levels, faults, record
+
+   Every check but mutants passed, slack (30 of 30 items) and clocks (22 of 22) among them. Mutant 3's proof ran
+   out of time again, at four jobs, which had not happened in the three earlier runs at four jobs
+   (``runs/r12_mutant_survivors.rst``). ``runs/signoff.csv`` is this run's record. Its own checks were stopped
+   when the release-bar run began, since that run empties the folder whose parasitics they read.
+3. At e64821f (the commit of the record), with ``--release``, 4 jobs, with nothing else running but the
+   extra rules on run 35's GDS: see below.
+
+Own checks of the first run (all with their bad inputs): feed points, reset X, TopMetal2 and scan shift pass;
+the clock report fails by 5 ps::
+
+    clock      registers      min      max     mean    macros      min      max     mean     skew
+    clk_core        5607    2.877    3.482    3.166         8    2.011    2.766    2.440    0.605
+    clk_axi         1206    3.180    3.428    3.255         0        -        -        -    0.248
+    clk_wr          1238    0.815    0.948    0.934         0        -        -        -    0.133
+
+    utilization 0.648: standard cells 1546110 um2, macros 1200819 um2, core 4235971 um2
+    fail: clk_core skew 0.605 ns is over the limit of 0.60 ns
+
+Read from the slow corner's extracted SPEF of that run: the 25 earliest ``clk_core`` registers are render-branch
+registers behind the render clock gate (2.877 to 2.916 ns); the 26 latest are on leaves in the lower channels that
+the tree stage moved beside their registers (``clknet_leaf_124``, ``126`` and ``255`` to ``260``, 3.449 to 3.482
+ns), whose input nets now run round the macros. The latest arrival came down by 59 ps from run 35 and the earliest
+by 12 ps. A fix would lead the channel leaves or delay the render branch at its root; neither was tried, and the
+skew stays open after its third attempt (runs 23, 35 and 39).
+
+The kit's extra rules were started on run 39's GDS (``--only drc`` with its own output folder) beside the first
+two runs, and stopped after 1 h 58 min: at the 5 h 18 min that they took on run 23's GDS, they could not have
+ended within the session. They have not run on run 39's GDS.

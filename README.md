@@ -6,86 +6,89 @@ It holds the channel's persistence database (256 time columns by 128 rows of 8-b
 cycle at 115 MHz, for a 2560 x 1440 panel at 60 Hz. It is a flat hard block on IHP SG13G2, placed unchanged in
 four channel slots.
 
-![routed layout, run 35 (commit 8e87ea1), drawn from its GDS by scripts/layout_picture.py](runs/route.png)
+![routed layout, run 39 (commit 9c0dba6), drawn from its GDS by scripts/layout_picture.py](runs/route.png)
 
-The design is **not signed off**. Run 35, `make signoff` from a clean clone (commit 8e87ea1), routes it to GDS
-at full size with no DRC marker and a clean LVS, meets hold at every corner and electrical limits everywhere, and
-misses setup on one SRAM read endpoint and the clock-pin slew limit on 23 pins (see Status). Release 1.0 is this
-layout: the release-bar run of run 35 at commit 84e4639 gave "SIGNOFF FAIL rescaler (not signed off): 28 passed;
-failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults", with the record check passing against
-`runs/signoff.csv`. It goes to the chip team from this best routed database, not signed off.
+The design is **not signed off**. Run 39, `make signoff` in a clean clone (layout flow of commit 9c0dba6), routes
+it to GDS at full size with no DRC marker and a clean LVS, and meets setup, hold, electrical and clock-pin slew
+limits at every corner. Its record run (commit ad28a28) gave "SIGNOFF FAIL rescaler (not signed off): 28 passed;
+failed: mutants; not applicable: frozen, rebuilt, levels, faults, record": the one failing check is the mutants
+bar, missed by one mutant whose equivalence proof ran out of the tool's CPU time (see Status). The project's own
+clock report misses `clk_core` skew by 5 ps (0.605 ns against 0.60). Release 1.0 (tag `v1.0`) is run 35's
+layout, which missed setup and clock-pin slew; run 39's layout is not released.
 
 ## Targets and measured results
 
-Layout figures are from run 35 of `runs/index.rst` (`runs/r18_run35_signoff.rst`): `make signoff` from a clean
-clone beside the locked limits, from an empty build folder, at commit 8e87ea1 (synthesis to the clock tree built
-at d9df3a9, whose flow up to there is the same; `THREADS=8`, sign-off with
-`--record` at 7 jobs), whose verdict was "SIGNOFF FAIL rescaler (not signed off): 26 passed; failed: electrical;
-open: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record". Electrical failed only on its
-pending row, whose items all passed; the row is removed. `runs/signoff.csv` holds that run's recorded figures.
-Rows that name run 23 (commit 40a990f, the previous clean `make signoff`) or run 34 (its ECO) are from layouts
-before run 35's flow.
+Layout figures are from run 39 of `runs/index.rst` (`runs/r19_clock_leaves.rst`): `make signoff` in a clean clone
+beside the locked limits at `THREADS=8`, whose build folder began with run 35's synthesis, floorplan and placement
+files (the same stage inputs) and built every stage from the clock tree on, at commit 9c0dba6. Its record run at
+commit ad28a28 (`--record`, 4 jobs; no flow change since 9c0dba6) gave "SIGNOFF FAIL rescaler (not signed off): 28
+passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults, record", and `runs/signoff.csv` holds
+its figures. Timing by mode and corner, below, is from the release-bar run at e64821f on the same layout. Rows
+that name run 35 (commit 8e87ea1, release 1.0) or run 23 (commit 40a990f) are from earlier layouts.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | -1.167 ns on 1 of 16,721 endpoints (bank 7 A_DOUT[16] to read_data[464]); placed -0.393 ns, after the tree -0.237 ns, at global route -1.037 ns on the flow's estimates | run 35 |
-| Setup by mode and corner (slow, typical, fast) | >= 0 | func -1.167, +1.836, +2.708 ns; shift +5.573, +6.507, +7.044 ns | run 35 |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.150, +0.088, +0.023 ns; shift +0.150, +0.088, +0.023 ns | run 35 |
-| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner; port skew passes for every clock | run 35 |
-| Shift mode setup, 40 ns | >= 0 | pass | run 35 |
-| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (worst slew 2.272 ns against 2.507 at slow) | run 35 |
-| A buffer at each port that switches | every port | pass: no port meets logic without a buffer | run 35 |
-| Clock-pin slew at typical | <= 150 ps | 281.22 ps on 23 of 8,051 pins | run 35 |
-| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.652 ns (run 23: 0.969 ns), `clk_axi` 0.239 ns, `clk_wr` 0.134 ns | run 35 |
-| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.54 ns, `clk_axi` 3.42 ns, `clk_wr` 0.95 ns (latest register arrival) | run 35 |
-| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, run 35 |
-| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, run 35 |
-| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and on both netlists | bench and gate simulation, run 35 |
-| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% | run 35 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 (mutant 3 proved equivalent), 17 of 20 | run 35 |
-| Equivalence, crossings, structure | pass | pass | run 35 |
-| Scan shift through every chain (own check) | all eight chains | pass, and the check rejects its bad input | run 35 |
-| Four-state reset simulation (own check) | no unknown control output | pass | run 35 |
-| DRC, IHP extra rules | no marker | 0 markers on run 23's GDS | `runs/r16_extra_drc.rst` |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 35 |
-| Antennas, routing checker | none | none | run 35 |
-| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair; 16 at one channel mouth with Metal3 at 0.30 | run 35; run 31 |
-| Static IR drop, VDD and VSS | <= 3% | 1.87 mV (0.16%) on VDD, 1.43 mV (0.12%) on VSS, fed at a 100 um TopMetal2 grid | run 35 |
-| Power, workload at 115 MHz | reported | 59.8 mW (run 23's layout: 53.4 mW) | run 35 |
-| TopMetal2 shapes (own check) | none | none | run 35 |
-| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 99,363 placed after global-route repair | run 35; run 9 |
-| Utilization, final, with the macros | <= 70% | 64.9% (own clock report) | run 35 |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | +0.071 ns (run 35: -1.167 ns on 1 endpoint); after the tree -0.231 ns, at global route -0.034 ns on the flow's estimates, after the ECO stage +0.071 ns on its own extraction | run 39 |
+| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.071, +1.799, +2.692 ns; shift +5.576, +6.508 ns at slow and typical (fast not read) | run 39, release-bar run at e64821f |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.155, +0.091, +0.029 ns; shift +0.155, +0.091 ns at slow and typical (fast not read) | run 39, release-bar run at e64821f |
+| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner; port skew passes for every clock | run 39 |
+| Shift mode setup, 40 ns | >= 0 | pass | run 39 |
+| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (electrical 19 of 19 items) | run 39 |
+| A buffer at each port that switches | every port | pass: no port meets logic without a buffer | run 39 |
+| Clock-pin slew at typical | <= 150 ps | pass on all 8,051 register clock pins (clocks 22 of 22 items); run 35: 281.22 ps on 23 pins | run 39 |
+| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.605 ns (run 35: 0.652 ns, run 23: 0.969 ns), `clk_axi` 0.248 ns, `clk_wr` 0.133 ns | run 39, at 9c0dba6 |
+| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.48 ns, `clk_axi` 3.43 ns, `clk_wr` 0.95 ns (latest register arrival) | run 39, at 9c0dba6 |
+| Strobe to first pair | <= 14 cycles | 13 | bench `test=workload`, run 39 |
+| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | bench `test=workload`, run 39 |
+| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and on both netlists (bench 17 of 17, gate simulation 24 of 24 items) | bench and gate simulation, run 39 |
+| Coverage, lines and branches | >= 90% each | pass (coverage 3 of 3 items); 99.7% and 99.3% in run 35 | run 39 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 in the record run: mutant 3's proof ran out of CPU time (26 of 30 with it proved equivalent in run 35); control passes | run 39 |
+| Equivalence, crossings, structure | pass | pass | run 39 |
+| Scan shift through every chain (own check) | all eight chains | pass, and the check rejects its bad input | run 39, at 9c0dba6 |
+| Four-state reset simulation (own check) | no unknown control output | pass | run 39 |
+| DRC, IHP extra rules | no marker | 0 markers on run 23's GDS; run 35's and run 39's: see Status | `runs/r16_extra_drc.rst` |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 39 |
+| Antennas, routing checker | none | none | run 39 |
+| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | run 39 |
+| Static IR drop, VDD and VSS | <= 3% | pass (ir 2 of 2 items); run 35's figures: 1.87 mV (0.16%) on VDD, 1.43 mV (0.12%) on VSS, fed at a 100 um TopMetal2 grid | run 39; run 35 |
+| Power, workload at 115 MHz | reported | 59.3 mW (run 35: 59.8 mW) | run 39 |
+| TopMetal2 shapes (own check) | none | none | run 39 |
+| Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 99,053 placed after global-route repair | run 39; run 9 |
+| Utilization, final, with the macros | <= 70% | 64.8% (own clock report) | run 39 |
 | Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2) | run 23 |
-| Hand-off views checked (own checks) | abstract true to the GDS; models within 0.02 ns of the block at every data port | pass on run 35's final database (470 port slacks per corner), and each check rejects its bad copy; manifest in `runs/views_manifest.txt` | `make views` in run 35's clean clone, commit 8e87ea1 |
+| Hand-off views checked (own checks) | abstract true to the GDS; models within 0.02 ns of the block at every data port | pass on run 39's final database (470 port slacks per corner), and each check rejects its bad copy; manifest in `runs/views_manifest.txt` | `make views` in run 39's clone, commit 9c0dba6 |
 
 ## Status
 
 Closed: the specification, interface, memory map and review table; the full RTL at SPAN 2; the reference model
-and the twelve-run bench with both goals met, no memory-map mismatch, 99% coverage and 26 of 30 mutants; the
-constraints by mode; the flow from synthesis through scan, floorplan, placement, clock trees, global and
-detailed routing, an ECO stage on extracted parasitics, antenna repair, fill and GDS; `make signoff` from a clean
-clone (run 35); electrical limits, with a buffer at each macro clock pin and each switching port (run 35); the
-hand-off views with their manifest and their own checks; the integration notes.
+and the twelve-run bench with both goals met, no memory-map mismatch and 99% coverage; the constraints by mode;
+the flow from synthesis through scan, floorplan, placement, clock trees, global and detailed routing, an ECO
+stage on extracted parasitics, antenna repair, fill and GDS; `make signoff` from a clean clone; setup, hold,
+electrical limits and clock-pin slew at every corner (run 39); the hand-off views with their manifest and their
+own checks; the integration notes.
 
-Open, each in `signoff/pending` with its figure and the attempts on record:
-- `rescaler:slack`: setup -1.167 ns on one endpoint, bank 7 A_DOUT[16] to read_data[464], through an
-  sg13g2_nand2_2 that drives a 455 fF wire (run 35); hold is met at every corner. Earlier layouts: -0.275 ns on 9
-  endpoints (run 23), -0.197 ns on 4 after its ECO (run 34).
-- `rescaler:clocks`: clock-pin slew of 281.22 ps on 23 pins at typical (run 35; 264.44 ps on 16 pins in run 23).
-  Run 35's global-route stage still reports 20 clock nets routed over twice their box, up to 2.0 mm, with clock
-  nets held to Metal4 and Metal5.
-- `check-clocks`: `clk_core` skew 0.652 ns against 0.60 in the own clock report (run 35; 0.969 ns in run 23).
-- Release 1.0 is run 35's layout, not signed off. Sign-off takes `--release` and `--record` only in runs of their
-  own: the record run at 8e87ea1 wrote `runs/signoff.csv`, and the release-bar run at 84e4639 (no flow change
-  between the two) failed only on slack and clocks, as above. `runs/r18_run35_signoff.rst` has both verdicts.
-- The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one
-  core), but have not run on a later layout.
-- A weakness of the mutants check: the all draw reaches its bar (26 of 30) only when the tool's equivalence proof
-  of mutant 3, one of the render clock gate's enables, ends within its CPU-time limit; when it ends, it finds that
-  mutant equivalent. By the reasoning in `runs/r12_mutant_survivors.rst` (not a proof), the other four survivors
-  of that draw change no port either, so no test can catch them. On 2026-12-26 the proof ran out of time in two of
-  eight runs (none of the three at four jobs), among them the CI of a landing, which then failed. `make ci` runs
-  the function checks at four jobs since; a CI run can still fail on it.
+Run 39 closed setup and clock-pin slew at their causes (`runs/r19_clock_leaves.rst`): the tree builder had left
+leaf buffers below the lower macros or at the channel mouths, so their leaf nets ran round a macro, and the
+global router had sent the worst read net of bank 7 round its macro, through a channel mouth that runs full. The
+tree stage now moves each far leaf buffer beside its registers, and global routing takes the worst-slack tenth of
+the nets first.
+
+Open:
+- Mutants: the record run of run 39 caught 25 of 30 in the all draw, one short of the bar, because the tool's
+  equivalence proof of mutant 3 (one of the render clock gate's enables) did not end within its CPU-time limit;
+  when it ends, it finds that mutant equivalent (run 35's sign-off). By the reasoning in
+  `runs/r12_mutant_survivors.rst` (not a proof), the other four survivors of that draw change no port either, so
+  no test can catch them. Of the runs on record, the proof ran out of time in four, at four jobs in one of them,
+  on a loaded machine. `make ci` runs the function checks at four jobs; a CI run can still fail on it.
+- `check-clocks`: `clk_core` skew 0.605 ns against 0.60 in the own clock report (run 39; 0.652 ns in run 35,
+  0.969 ns in run 23), its third attempt. The earliest registers are on the render branch behind its clock gate,
+  the latest on the moved channel leaves, whose input nets run round the macros. It stays in `signoff/pending`.
+- The release-bar run of run 39's layout (commit e64821f) had not ended when this README was written; its
+  timing by corner is in the table above. Release 1.0 (tag `v1.0`) is still run 35's layout, not signed off
+  (`runs/r18_run35_signoff.rst`); run 39's layout is not released.
+- The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one core).
+  Their run on release 1.0's GDS (run 35) is recorded in `runs/r16_extra_drc.rst` where it ended; on run 39's GDS
+  they were started and stopped, since they could not end within the session.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

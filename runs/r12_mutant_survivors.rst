@@ -51,9 +51,9 @@ Run of the mutants check                                 Jobs      Mutant 3
 =======================================================  ========  ============================================
 sign-off beside ``make views`` and one extra-rule DRC    8         survived: check fails (25 of 30)
 record sign-off beside two extra-rule DRC runs           4         survived: check fails (25 of 30)
-release-bar sign-off beside one extra-rule DRC run       4         RELEASE_RESULT
+release-bar sign-off beside one extra-rule DRC run       4         survived: check fails (25 of 30)
 =======================================================  ========  ============================================
 
 ``make ci`` therefore runs the function checks at four jobs. This is a margin on the tool's time limit, not a
-cure, and the record sign-off of run 39 missed at four jobs on a loaded machine: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
+cure, and both four-job sign-offs of run 39 missed on a loaded machine: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
 enable, was never decided within the limit.

@@ -18,3 +18,9 @@ it. The SRAMs were checked as black boxes, and density was not checked, as in th
 This is not the release GDS: no release was made in this round (run 31 was stopped before sign-off). The layouts
 since then differ from run 23's by the ECO's cells and wires (run 34) or by the flow changes of run 31, and
 have not had the extra rules.
+
+Release 1.0's GDS (run 35, the same file as ``build/rescaler/final.gds`` of its clean clone) was given the same
+command, with ``--out build/signoff_extra35`` and 2 jobs, in the background from the start of the next session.
+Its main-rule parts ended within 36 minutes; the maximal deck was still running after 5 h 35 min, past the 5 h 14
+min it took on run 23's GDS, when this record was written. No result is on record for it: the extra rules have
+not been judged on release 1.0's GDS.

@@ -140,7 +140,15 @@ the same layout in run 39's clone, each with its own verdict:
    (``runs/r12_mutant_survivors.rst``). ``runs/signoff.csv`` is this run's record. Its own checks were stopped
    when the release-bar run began, since that run empties the folder whose parasitics they read.
 3. At e64821f (the commit of the record), with ``--release``, 4 jobs, with nothing else running but the
-   extra rules on run 35's GDS: see below.
+   extra rules on run 35's GDS::
+
+       SIGNOFF FAIL rescaler (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt,
+       levels, faults
+
+   The record check passed (17 of 17 figures), and mutant 3's proof ran out of time a third time (25 of 30).
+   Worst slack by mode and corner (slow, typical, fast): func setup +0.071, +1.799, +2.692 ns and hold +0.155,
+   +0.091, +0.029 ns; shift setup +5.576, +6.508, +7.044 ns and hold +0.155, +0.091, +0.029 ns. IR drop 1.74 mV
+   (0.145%) on VDD and 1.68 mV (0.140%) on VSS. Its own checks had not ended when this record was written.
 
 Own checks of the first run (all with their bad inputs): feed points, reset X, TopMetal2 and scan shift pass;
 the clock report fails by 5 ps::

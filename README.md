@@ -29,8 +29,8 @@ that name run 35 (commit 8e87ea1, release 1.0) or run 23 (commit 40a990f) are fr
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | +0.071 ns (run 35: -1.167 ns on 1 endpoint); after the tree -0.231 ns, at global route -0.034 ns on the flow's estimates, after the ECO stage +0.071 ns on its own extraction | run 39 |
-| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.071, +1.799, +2.692 ns; shift +5.576, +6.508 ns at slow and typical (fast not read) | run 39, release-bar run at e64821f |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.155, +0.091, +0.029 ns; shift +0.155, +0.091 ns at slow and typical (fast not read) | run 39, release-bar run at e64821f |
+| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.071, +1.799, +2.692 ns; shift +5.576, +6.508, +7.044 ns | run 39, release-bar run at e64821f |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.155, +0.091, +0.029 ns; shift +0.155, +0.091, +0.029 ns | run 39, release-bar run at e64821f |
 | `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner; port skew passes for every clock | run 39 |
 | Shift mode setup, 40 ns | >= 0 | pass | run 39 |
 | Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (electrical 19 of 19 items) | run 39 |
@@ -50,7 +50,7 @@ that name run 35 (commit 8e87ea1, release 1.0) or run 23 (commit 40a990f) are fr
 | DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 39 |
 | Antennas, routing checker | none | none | run 39 |
 | Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | run 39 |
-| Static IR drop, VDD and VSS | <= 3% | pass (ir 2 of 2 items); run 35's figures: 1.87 mV (0.16%) on VDD, 1.43 mV (0.12%) on VSS, fed at a 100 um TopMetal2 grid | run 39; run 35 |
+| Static IR drop, VDD and VSS | <= 3% | 1.74 mV (0.145%) on VDD, 1.68 mV (0.140%) on VSS, fed at a 100 um TopMetal2 grid (run 35: 1.87 and 1.43 mV) | run 39, release-bar run at e64821f |
 | Power, workload at 115 MHz | reported | 59.3 mW (run 35: 59.8 mW) | run 39 |
 | TopMetal2 shapes (own check) | none | none | run 39 |
 | Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 99,053 placed after global-route repair | run 39; run 9 |
@@ -83,12 +83,14 @@ Open:
 - `check-clocks`: `clk_core` skew 0.605 ns against 0.60 in the own clock report (run 39; 0.652 ns in run 35,
   0.969 ns in run 23), its third attempt. The earliest registers are on the render branch behind its clock gate,
   the latest on the moved channel leaves, whose input nets run round the macros. It stays in `signoff/pending`.
-- The release-bar run of run 39's layout (commit e64821f) had not ended when this README was written; its
-  timing by corner is in the table above. Release 1.0 (tag `v1.0`) is still run 35's layout, not signed off
-  (`runs/r18_run35_signoff.rst`); run 39's layout is not released.
+- The release-bar run of run 39's layout (commit e64821f, `--release`, 4 jobs) gave "SIGNOFF FAIL rescaler (not
+  signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults", its record check
+  passing 17 of 17, and mutant 3's proof out of time again. Run 39's layout is not released: release 1.0 (tag
+  `v1.0`) is still run 35's layout, not signed off (`runs/r18_run35_signoff.rst`).
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one core).
-  Their run on release 1.0's GDS (run 35) is recorded in `runs/r16_extra_drc.rst` where it ended; on run 39's GDS
-  they were started and stopped, since they could not end within the session.
+  Their run on release 1.0's GDS (run 35) was still running after 5 h 35 min when this was written, with no
+  result on record (`runs/r16_extra_drc.rst`); on run 39's GDS they were started and stopped, since they could not
+  end within the session.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).

@@ -52,8 +52,14 @@ Run of the mutants check                                 Jobs      Mutant 3
 sign-off beside ``make views`` and one extra-rule DRC    8         survived: check fails (25 of 30)
 record sign-off beside two extra-rule DRC runs           4         survived: check fails (25 of 30)
 release-bar sign-off beside one extra-rule DRC run       4         survived: check fails (25 of 30)
+CI in a clean clone, beside one extra-rule DRC run        4         survived: check fails (25 of 30)
+CI in a clean clone, with the pending row below            4         survived: check open (25 of 30)
 =======================================================  ========  ============================================
 
 ``make ci`` therefore runs the function checks at four jobs. This is a margin on the tool's time limit, not a
 cure, and both four-job sign-offs of run 39 missed on a loaded machine: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
 enable, was never decided within the limit.
+
+Since the proof ran out of time in all five runs of 2026-12-27, the miss is listed in ``signoff/pending`` as the
+tool row ``rescaler:mutants``: sign-off then reports the check as open while the proof runs out of time, and fails
+on the row in a run where the proof ends, after which the row must go. No own check stands in for the proof.

@@ -78,8 +78,11 @@ Open:
   equivalence proof of mutant 3 (one of the render clock gate's enables) did not end within its CPU-time limit;
   when it ends, it finds that mutant equivalent (run 35's sign-off). By the reasoning in
   `runs/r12_mutant_survivors.rst` (not a proof), the other four survivors of that draw change no port either, so
-  no test can catch them. Of the runs on record, the proof ran out of time in four, at four jobs in one of them,
-  on a loaded machine. `make ci` runs the function checks at four jobs; a CI run can still fail on it.
+  no test can catch them. Of the runs on record, the proof ran out of time in seven, at four jobs in four of them,
+  on a loaded machine. On 2026-12-27 it ran out in all five runs, continuous integration in a clean clone
+  among them, so the miss is now a `tool:` row in `signoff/pending` (`rescaler:mutants`). No own check stands in
+  for the proof yet. While the proof keeps running out of time, sign-off reports mutants as open; a run in which
+  it ends fails on the row, which must then go.
 - `check-clocks`: `clk_core` skew 0.605 ns against 0.60 in the own clock report (run 39; 0.652 ns in run 35,
   0.969 ns in run 23), its third attempt. The earliest registers are on the render branch behind its clock gate,
   the latest on the moved channel leaves, whose input nets run round the macros. It stays in `signoff/pending`.

@@ -46,6 +46,33 @@ foreach net [$block getNets] {
 
 # repair
 remove_fillers
+
+# delays at the roots of the listed gated branches, beside the clock gate that drives each, before the repair
+# sees the clocks
+report_clock_arrivals
+file rename -force [file join $out eco_clocks.rpt] [file join $out eco_before_clocks.rpt]
+foreach {net_name cell} $eco_root_delays {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        fail "eco: no net $net_name for a root delay"
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        fail "eco: the net $net_name has no driving cell"
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -net $net_name -buffer_cell $cell -buffer_name ${net_name}_root_delay \
+        -net_name ${net_name}_root_delay_net -location [list [um $x] [um $y]]
+    puts "eco: $cell at the root of $net_name, beside [$driver getName]"
+}
+report_clock_arrivals
+file rename -force [file join $out eco_clocks.rpt] [file join $out eco_delayed_clocks.rpt]
+
 repair_design
 # buffers stay: in both runs that let repair take four out, net23252 between two long-wire buffers kept 29 shorts
 # to the SRAM supply pins on Metal4 over bank 7 through 20 router passes

@@ -4,7 +4,7 @@ CHECK_SPEF ?=
 UNBUILT_DATABASE ?= $(BUILD)/place.odb
 BROKEN_CHAIN ?= 3
 
-.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
+.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad check-mutant-proof check-mutant-proof-bad
 
 # a check judges the database as it stands, and builds none
 scan_shift = OPENROAD="$(OPENROAD)" THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) checks/scan_shift.sh
@@ -61,4 +61,26 @@ check-clocks-bad:
 		echo "the clock report rejected a database without a tree, as it must"; \
 	else \
 		tail -n 30 $(CHECK_OUT)/clock_report_unbuilt.log; echo "the clock report failed for another reason"; exit 1; \
+	fi
+
+# sequential equivalence proof of mutant 3 of the sign-off's draw, the stand-in for the tool's proof of it
+# (signoff/pending); it must reject a mutant that changes an output
+check-mutant-proof:
+	@mkdir -p $(CHECK_OUT)
+	@log=$(CHECK_OUT)/mutant_proof.log; \
+	if PYTHON=$(PYTHON) checks/mutant_proof.sh mutant3 $(CHECK_OUT)/mutant_proof > $$log 2>&1; then \
+		tail -n 2 $$log; \
+	else \
+		tail -n 12 $$log; exit 1; \
+	fi
+
+check-mutant-proof-bad:
+	@mkdir -p $(CHECK_OUT)
+	@log=$(CHECK_OUT)/mutant_proof_bad.log; \
+	if PYTHON=$(PYTHON) checks/mutant_proof.sh bad $(CHECK_OUT)/mutant_proof_bad > $$log 2>&1; then \
+		tail -n 2 $$log; echo "the proof accepted a mutant that changes an output"; exit 1; \
+	elif [ "$$(tail -n 1 $$log)" = "PROOF FAIL" ]; then \
+		tail -n 2 $$log; echo "the proof rejected the changed mutant, as it must"; \
+	else \
+		tail -n 12 $$log; echo "the proof failed on the changed mutant without deciding it"; exit 1; \
 	fi

@@ -199,3 +199,11 @@ is judged on the run named in the last column.
      - high
      - Global routing takes the tenth of the nets with the worst slack first.
      - sign-off ``slack`` of the closing run
+   * - 24
+     - The render branch, behind its clock gate, reaches its registers about 0.2 ns before the ungated
+       registers of ``clk_core`` (run 39: 2.877 to 3.244 ns against 3.023 to 3.484 ns at the slow corner), so
+       the skew is 0.605 ns against 0.60 ns, while the other registers spread over 0.461 ns.
+     - medium
+     - The ECO stage puts one sg13g2_buf_1 at the render branch's root, beside its clock gate, before it
+       repairs on the extracted routes (0.087 ns later at the slow corner on run 39's routed database).
+     - own clock report of the closing run (run 41: 0.476 ns)

@@ -57,6 +57,9 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 39   9c0dba6      global rt  -0.034       -0.2      +0.014        0             --        2     1.543         Clock leaves and channel mouths
 40   6bc6d58 (f)  global rt  -0.216       -1.8      +0.050        0             --        2     --            Clock leaves and channel mouths
 39   9c0dba6      eco        +0.071       0.0       +0.029        --            0         2     --            Clock leaves and channel mouths
+39   9c0dba6      sign-off   +0.071       0.0       +0.029        --            0         2     1.546         Clock leaves and channel mouths
+41   802c8b0      eco        +0.104       0.0       +0.029        --            0         2     --            Render branch root delay
+41   802c8b0      sign-off   +0.104       0.0       +0.029        --            0         2     1.546         Render branch root delay
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -82,3 +85,7 @@ Run 39 is ``make signoff`` in a clean clone beside the locked limits, at 8 threa
 run 35's synthesis, floorplan and placement files (their stage inputs are the same at 9c0dba6, so make kept them)
 and built every stage from the clock tree on. Run 40 is a clean clone of a branch, from the floorplan on, at 5
 threads.
+
+Run 41 is ``make signoff`` in a clean clone of 802c8b0 beside the locked limits, at 8 threads, whose build
+folder began with run 39's files; make rebuilt the route stage's extraction, the ECO stage (which now delays the
+render branch at its root) and what follows. It is the first run whose sign-off gave SIGNOFF PASS.

@@ -1,16 +1,16 @@
 name,figure,value
 rescaler,bench_first_pair_cycles,13
 rescaler,bench_pixels_per_cycle,2
-rescaler,cell_area_um2,1.54611e+06
+rescaler,cell_area_um2,1.54595e+06
 rescaler,core_area_um2,4.23597e+06
 rescaler,die_area_um2,4.33178e+06
 rescaler,excepted_endpoints,364
 rescaler,exceptions,11
-rescaler,hold_slack_ns,0.028993
+rescaler,hold_slack_ns,0.029004
 rescaler,max_delays_ns,8
 rescaler,period_ns,8.696
-rescaler,power_mw,59.3343
-rescaler,setup_slack_ns,0.070738
+rescaler,power_mw,59.3349
+rescaler,setup_slack_ns,0.104089
 rescaler,synth_cells,142879
 rescaler,timed_endpoints,33597
-rescaler,wire_length_um,5.48977e+06
+rescaler,wire_length_um,5.48974e+06

@@ -3,9 +3,10 @@ Rescaler integration notes
 
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
 document states what the chip must provide and respect around it in each slot. Ports and registers are in the
-Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 35 of
-the run table, the layout of release 1.0, unless another run is named. Run 39's layout (not released) has the same
-outline, pins, supply straps and port budgets, and draws 59.3 mW on the same workload.
+Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 41 of
+the run table, the layout of release 1.1, unless another run is named. Release 1.0 (run 35) has the same outline,
+pins, supply straps and port budgets; it drew 59.8 mW on the same workload, with 1.87 mV of drop on ``VDD`` and
+1.43 mV on ``VSS``.
 
 Outline and pins
 ----------------
@@ -47,8 +48,8 @@ vias to TopMetal1              at every crossing of a strap with a block strap o
 =============================  ==============================================================================
 
 The block's IR-drop figure counts from those crossings, which are its feed points in the sign-off analysis
-(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.87 mV on ``VDD`` and 1.43 mV on ``VSS``
-(0.16% of 1.2 V) at 59.8 mW, which is 49.8 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
+(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.74 mV on ``VDD`` and 1.68 mV on ``VSS``
+(0.15% of 1.2 V) at 59.3 mW, which is 49.4 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
 therefore left to the chip grid from the pads down to TopMetal2. The eight SRAMs' share of the power
 (2.7 mW) comes from their Liberty views and is an estimate; the SRAM datasheet's typical read current is
 higher, and the chip should budget up to 160 mA a supply for each slot, as the block's grid is sized.

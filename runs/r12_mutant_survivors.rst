@@ -60,6 +60,43 @@ CI in a clean clone, with the pending row below            4         survived: c
 cure, and both four-job sign-offs of run 39 missed on a loaded machine: the all draw stays one mutant above a miss, and a CI run can still fail on it. Mutant 12, the same kind of
 enable, was never decided within the limit.
 
-Since the proof ran out of time in all five runs of 2026-12-27, the miss is listed in ``signoff/pending`` as the
-tool row ``rescaler:mutants``: sign-off then reports the check as open while the proof runs out of time, and fails
-on the row in a run where the proof ends, after which the row must go. No own check stands in for the proof.
+Since the proof ran out of time in all five runs of 2026-12-27 on run 39, the miss is listed in
+``signoff/pending`` as the tool row ``rescaler:mutants``: sign-off then reports the check as open while the proof
+runs out of time. In a run in which the proof ends, sign-off passes the check and notes "nothing fails under the
+pending row rescaler:mutants in signoff 1.6d: remove the row if its fault is mended"; the fault, a proof that
+ends in some runs and not in others, is not mended, so the row stays.
+
+Runs after the row, from the same sources (the RTL has not changed since its freeze):
+
+=======================================================  ========  ============================================
+Run of the mutants check                                 Jobs      Mutant 3
+=======================================================  ========  ============================================
+mutants only, 05:34, quiet machine but one DRC run       8         survived: check open (25 of 30)
+run 41's sign-off (802c8b0), beside DRC and proof runs   8         equivalent: check passed (26 of 30)
+run 41's record run (b09f45f), beside the release run    8         survived: check open (25 of 30)
+run 41's release-bar run (b09f45f), beside the record    4         equivalent: check passed (26 of 30)
+CI in a clean clone of 60252f0, beside the release run    4         survived: check open (25 of 30)
+=======================================================  ========  ============================================
+
+Own proof
+---------
+
+The stand-in for the tool's proof is ``make check-mutant-proof`` (``checks/mutant_proof.sh``): Yosys reads the
+RTL and a copy with mutant 3's change, cuts the SRAMs out (their outputs become inputs shared by both copies,
+their inputs outputs that are compared), turns each clock gate, modelled as its Liberty function, into an enable
+of the registers behind it (``formalff -declockgate``), takes the three clocks as one, starts every register at
+zero, and builds the miter; ABC then runs signal correspondence and ``dprove`` within 30 minutes of CPU time.
+It prints PROOF PASS, PROOF FAIL or PROOF UNDECIDED, and passes only on the first.
+
+- On mutant 3 it did not decide: signal correspondence merged none of the 16,066 registers of the two copies
+  (by reasoning, not shown: a register of the render pipeline that the extra clock loads in idle cycles
+  differs between the copies, and a register that takes it under a valid bit is equal only while that bit holds,
+  which the correspondence cannot express), and ``dprove`` ran out of its 30 minutes (``make check-mutant-proof`` at commit fb48bcf: "PROOF UNDECIDED" after 32 min in all). Two earlier forms of the same proof,
+  one with each clock as its own input (``clk2fflogic``, 31,666 registers) and one with ``&lcorr`` ahead of the
+  correspondence, also ran 30 and 20 minutes without a decision.
+- On its bad input, the AXI read response's error bit inverted (``make check-mutant-proof-bad``), it found the
+  two not equivalent in 10 s of proof after 2 min of Yosys, so the check can fail.
+
+No own check therefore stands in with a pass: the stand-in is in the repository and fails (undecided), and is not
+among the own checks of ``make signoff``, whose run it would fail on every layout.
+

@@ -24,3 +24,12 @@ command, with ``--out build/signoff_extra35`` and 2 jobs, in the background from
 Its main-rule parts ended within 36 minutes; the maximal deck was still running after 5 h 35 min, past the 5 h 14
 min it took on run 23's GDS, when this record was written. No result is on record for it: the extra rules have
 not been judged on release 1.0's GDS.
+
+That run was ended with its session, before the maximal deck had finished. The same command was started again
+on release 1.0's GDS (``--out build/signoff_extra35b``, 1 job) at 05:32 on 2026-12-27. It had not ended at 08:45, when release 1.1 was
+recorded; its maximal deck runs on one core.
+
+Run 41's GDS (release 1.1: ``build/rescaler/final.gds`` of the release clone, streamed at 07:26 from the same final
+database as run 41's sign-off) was given the same command (``--out build/signoff_extra41``, 1 job) at 07:27 on
+2026-12-27. It cannot end within the session that made the release (over 5 h on one core), and no result is on
+record for it.

@@ -89,3 +89,26 @@ clock report, reset X, TopMetal2 and feed points. The mutants check passed 2 of 
 proof of mutant 3 ended and found it equivalent (26 of 30 in the all draw), and the tool noted that nothing
 failed under the pending row ``rescaler:mutants``. That row stays, since the same proof ran out of time at 05:34
 the same day in a mutants-only run of the same sources (``runs/r12_mutant_survivors.rst``).
+
+Record and release runs
+-----------------------
+
+Both ran on run 41's layout in clean clones of commit b09f45f (only ``signoff/pending`` changed since 802c8b0),
+side by side:
+
+1. ``make signoff SIGNOFF_FLAGS=--record`` in run 41's clone, 8 jobs::
+
+       SIGNOFF OPEN rescaler (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+       faults, record
+
+   The tool's proof of mutant 3 ran out of time (25 of 30, open under the pending row); every other check passed,
+   and so did every own check. ``runs/signoff.csv`` is this run's record (15 figures).
+2. ``make views`` and then ``make signoff SIGNOFF_FLAGS=--release`` in a second clone with a copy of run 41's build
+   folder, 4 jobs (the clone streamed the GDS again from the same final database; only the header's date
+   differs)::
+
+       SIGNOFF PASS rescaler: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   The record check passed 17 of 17, mutants 2 of 2, and every own check passed. Its figures equal run 41's at
+   every mode and corner. This is release 1.1.
+

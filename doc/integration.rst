@@ -85,16 +85,16 @@ The port budgets below count from the mean clock arrival at the block's register
 same figures as arcs and checks against the clock ports, and the SDC views give them as the block's
 constraints.
 
-======================  ===========  ====================================================================
-Ports                   Clock        Budget outside the block (functional mode)
-======================  ===========  ====================================================================
-``wr_*`` inputs         ``clk_wr``   4.5 ns of the 10 ns period
-``wr_ready``            ``clk_wr``   4.5 ns
-``ls_*`` inputs         ``clk_core`` 3.9 ns of the 8.696 ns period
-``px_*`` outputs        ``clk_core`` 3.5 ns
-``s_axi_*``             ``clk_axi``  9.6 ns of the 17.392 ns period, inputs and outputs
-``scan_*``              per chain    40% of the 40 ns shift period
-======================  ===========  ====================================================================
+================  ============  ==================================================
+Ports             Clock         Budget outside the block (functional mode)
+================  ============  ==================================================
+``wr_*`` inputs   ``clk_wr``    4.5 ns of the 10 ns period
+``wr_ready``      ``clk_wr``    4.5 ns
+``ls_*`` inputs   ``clk_core``  3.9 ns of the 8.696 ns period
+``px_*`` outputs  ``clk_core``  3.5 ns
+``s_axi_*``       ``clk_axi``   9.6 ns of the 17.392 ns period, inputs and outputs
+``scan_*``        per chain     40% of the 40 ns shift period
+================  ============  ==================================================
 
 The raw resets are asynchronous and reach only reset synchronizers. The block bounds them with
 ``set_max_delay 8.0 -ignore_clock_latency`` from the port, which the Liberty views cannot carry, so the chip
@@ -116,13 +116,13 @@ Scan
 
 There are eight chains, each on one clock:
 
-=======  ===============  ===============  ============  ===================
-Chain    Input            Output           Clock         Length (flops)
-=======  ===============  ===============  ============  ===================
-0 to 5   ``scan_in[5:0]`` ``scan_out[5:0]`` ``clk_core``  about 935 each
-6        ``scan_in[6]``   ``scan_out[6]``   ``clk_axi``   1,206
-7        ``scan_in[7]``   ``scan_out[7]``   ``clk_wr``    1,238
-=======  ===============  ===============  ============  ===================
+======  ================  =================  ============  ==============
+Chain   Input             Output             Clock         Length (flops)
+======  ================  =================  ============  ==============
+0 to 5  ``scan_in[5:0]``  ``scan_out[5:0]``  ``clk_core``  about 935 each
+6       ``scan_in[6]``    ``scan_out[6]``    ``clk_axi``   1,206
+7       ``scan_in[7]``    ``scan_out[7]``    ``clk_wr``    1,238
+======  ================  =================  ============  ==============
 
 ``scan_mode`` must be 1 for the whole test and ``scan_en`` 1 while shifting. In shift all clock ports run at
 25 MHz, and the reset ports are held high. In functional operation ``scan_mode`` and ``scan_en`` are tied to 0.

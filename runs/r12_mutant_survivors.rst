@@ -75,7 +75,7 @@ mutants only, 05:34, quiet machine but one DRC run       8         survived: che
 run 41's sign-off (802c8b0), beside DRC and proof runs   8         equivalent: check passed (26 of 30)
 run 41's record run (b09f45f), beside the release run    8         survived: check open (25 of 30)
 run 41's release-bar run (b09f45f), beside the record    4         equivalent: check passed (26 of 30)
-CI in a clean clone of 60252f0, beside the release run    4         survived: check open (25 of 30)
+CI in a clean clone of 60252f0, beside the release       4         survived: check open (25 of 30)
 =======================================================  ========  ============================================
 
 Own proof

@@ -177,14 +177,20 @@ eco: $(call extracted_spefs,eco)
 
 # the final database, its DEF and netlists, and the GDS with the kit's layouts merged in; the ECO's slack on its
 # own extraction is on record before the final database is written
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call extracted_spefs,eco) flow/final.tcl
+$(BUILD)/final.hash: $(BUILD)/eco.odb $(call extracted_spefs,eco) flow/final.tcl FORCE
+	$(hash_inputs)
+
+$(BUILD)/final.odb: $(BUILD)/final.hash
 	$(call run_stage,final,$(OPENROAD) -log $(BUILD)/final.log flow/final.tcl)
 	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/final_boxes.txt $(BUILD)/final.png
 
 GDS_LAYOUTS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/gds/$(macro).gds)
 GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(macro).lef)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb scripts/stream_gds.py
+$(BUILD)/gds.hash: $(BUILD)/final.odb scripts/stream_gds.py FORCE
+	$(hash_inputs)
+
+$(BUILD)/final.gds: $(BUILD)/gds.hash
 	$(call run_stage,gds,klayout -b -r scripts/stream_gds.py -rd design_def=$(BUILD)/final.def -rd top=$(BLOCK) -rd out_gds=$@ -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)")
 	@tail -n 1 $(BUILD)/gds.out
 	klayout -zz -r scripts/layout_picture.py -rd gds=$@ -rd png=$(BUILD)/final_gds.png

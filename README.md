@@ -99,8 +99,6 @@ Open:
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the specification).
-- `make final` and `make gds` are redone when their inputs' dates change, not only their content, so a fresh
-  clone re-streams the GDS of an unchanged database (only the GDS header's date differs).
 
 RTL freeze: the RTL is frozen at commit 03b613f, the last commit that changed `rtl/`. Coverage (90% of lines and
 branches) runs in CI from this freeze on. A later RTL change needs a reason from a report, a review or a

@@ -406,6 +406,11 @@ Clock nets are routed on Metal4 and Metal5. On Metal3, which the signals fill mo
 round the congested channel mouths (run 23: 2.5 mm of wire for a 200 um span on one render branch, which put
 half the render registers 0.6 ns behind the other half).
 
+The tree builder balances each gated branch only coarsely against the ungated registers: on run 39's layout the
+render branch reached its registers about 0.2 ns before the rest of ``clk_core``. The ECO stage therefore puts a
+weak buffer (sg13g2_buf_1, about 0.09 ns at the slow corner) at the root of the render branch, beside its clock
+gate, before it repairs on the extracted routes (run 41: skew 0.476 ns).
+
 The clock trees are judged on the final layout against these targets at the slow corner: a skew of at most
 0.60 ns between the registers of one clock (the macros lead on purpose and are reported apart), an insertion
 delay of at most 4.5 ns, and a final utilization of at most 70% including the macros.

@@ -76,6 +76,8 @@ run 41's sign-off (802c8b0), beside DRC and proof runs   8         equivalent: c
 run 41's record run (b09f45f), beside the release run    8         survived: check open (25 of 30)
 run 41's release-bar run (b09f45f), beside the record    4         equivalent: check passed (26 of 30)
 CI in a clean clone of 60252f0, beside the release       4         survived: check open (25 of 30)
+CI in a clean clone of 9f9785a (release 1.1)            4         survived: check open (25 of 30)
+run 41's second record run (9f9785a), beside DRC runs    8         survived: check open (25 of 30)
 =======================================================  ========  ============================================
 
 Own proof
@@ -93,7 +95,8 @@ It prints PROOF PASS, PROOF FAIL or PROOF UNDECIDED, and passes only on the firs
   differs between the copies, and a register that takes it under a valid bit is equal only while that bit holds,
   which the correspondence cannot express), and ``dprove`` ran out of its 30 minutes (``make check-mutant-proof`` at commit fb48bcf: "PROOF UNDECIDED" after 32 min in all). Two earlier forms of the same proof,
   one with each clock as its own input (``clk2fflogic``, 31,666 registers) and one with ``&lcorr`` ahead of the
-  correspondence, also ran 30 and 20 minutes without a decision.
+  correspondence, also ran 30 and 20 minutes without a decision, and ABC's ``pdr`` on the miter of the
+  committed form reached its fifth frame and stopped undecided at its limit of 30 minutes.
 - On its bad input, the AXI read response's error bit inverted (``make check-mutant-proof-bad``), it found the
   two not equivalent in 10 s of proof after 2 min of Yosys, so the check can fail.
 

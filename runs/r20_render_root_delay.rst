@@ -112,3 +112,7 @@ side by side:
    The record check passed 17 of 17, mutants 2 of 2, and every own check passed. Its figures equal run 41's at
    every mode and corner. This is release 1.1.
 
+A second record run in run 41's clone at 9f9785a (release 1.1's commit, no flow change), 8 jobs, gave the same
+verdict, "SIGNOFF OPEN rescaler (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+faults, record", mutant 3's proof running out again, and wrote the same 15 figures to ``runs/signoff.csv``; every
+own check passed.

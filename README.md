@@ -17,9 +17,10 @@ views`) gave "SIGNOFF PASS rescaler: 30 passed; not applicable: frozen, rebuilt,
 passing 17 of 17 and every own check passing. **The block is signed off at release 1.1.** Its record run on the
 same layout (commit b09f45f, `--record`, 8 jobs), from which `runs/signoff.csv` comes, gave "SIGNOFF OPEN rescaler
 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record", with every
-own check passing again: the tool's proof of mutant 3 ran out of time there. That proof ends in some runs and not
-in others (see Status), so a repeated `make signoff` of the same layout can report mutants as open. The kit's extra
-DRC rules, which the release bars leave out at this size, have no result on record for either release (see Status).
+own check passing again: the tool's proof of mutant 3 ran out of time there, as it did in a second record run at
+9f9785a, which wrote the same figures. That proof ends in some runs and not in others (see Status), so a repeated
+`make signoff` of the same layout can report mutants as open. The kit's extra DRC rules, which the release bars
+leave out at this size, have no result on record for either release (see Status).
 
 ## Targets and measured results
 

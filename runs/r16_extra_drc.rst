@@ -26,8 +26,9 @@ min it took on run 23's GDS, when this record was written. No result is on recor
 not been judged on release 1.0's GDS.
 
 That run was ended with its session, before the maximal deck had finished. The same command was started again
-on release 1.0's GDS (``--out build/signoff_extra35b``, 1 job) at 05:32 on 2026-12-27. It had not ended at 08:45, when release 1.1 was
-recorded; its maximal deck runs on one core.
+on release 1.0's GDS (``--out build/signoff_extra35b``, 1 job) at 05:32 on 2026-12-27. It had not ended at 11:10, 5 h 32 min into its maximal
+deck (which took 5 h 14 min on run 23's GDS), when the session's work was landed; at one job the deck's main-rule
+parts (wells, front end, back end) wait behind it. No result is on record for it.
 
 Run 41's GDS (release 1.1: ``build/rescaler/final.gds`` of the release clone, streamed at 07:26 from the same final
 database as run 41's sign-off) was given the same command (``--out build/signoff_extra41``, 1 job) at 07:27 on

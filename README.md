@@ -92,7 +92,7 @@ Open:
   catch them.
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one core).
   On release 1.0's GDS (run 35) they were started again at 05:32 on 2026-12-27 (`--out
-  build/signoff_extra35b`, one core) and had not ended when this was written (at 08:45); on release 1.1's GDS
+  build/signoff_extra35b`, one core) and had not ended when this was written (at 11:10, 5 h 32 min into the maximal deck); on release 1.1's GDS
   they were started at 07:27 the same day (`--out build/signoff_extra41`) and cannot end within the session that
   made the release, since they take over 5 h. Neither release has an extra-rule result on record
   (`runs/r16_extra_drc.rst`); the release bars leave the extra rules out at this size, so release 1.1's sign-off

@@ -210,7 +210,12 @@ $(VIEWS)/$(BLOCK).%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
 $(VIEWS)/$(BLOCK).%.sdc: $(VIEWS)/$(BLOCK).slow.lib $(VIEWS)/$(BLOCK).fast.lib flow/sdc_view.tcl $(SDC)
 	$(call run_stage,views_sdc_$*,VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/views_sdc_$*.log flow/sdc_view.tcl)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc) $(BUILD)/final.gds
+# the abstract with each signal pin's antenna figures (gate, diffusion and wire area inside the block)
+$(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK).slow.lib scripts/lef_antenna.py
+	$(call run_stage,views_lef,ANTENNA_DATABASE=$(BUILD)/final.odb ANTENNA_INPUT=$(VIEW_CHECKS)/$(BLOCK).abstract.lef \
+		ANTENNA_OUTPUT=$@ openroad -no_init -no_splash -python -exit scripts/lef_antenna.py)
+
+views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc) $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(VIEWS)/$(BLOCK).gds
 	cp $(BUILD)/final.v $(VIEWS)/$(BLOCK).v
 	cp $(BUILD)/final_pg.v $(VIEWS)/$(BLOCK).pg.v
@@ -229,14 +234,20 @@ check-views:
 		[ "$$(tail -n 1 $(VIEW_CHECKS)/liberty_$$corner.log)" = "LIBERTY PASS" ] || exit 1; \
 	done
 
-# the same checks must reject an abstract with a north pin and a TopMetal2 obstruction, and a model whose setup
-# arc on one port is 1 ns off
+# the same checks must reject an abstract with a north pin and a TopMetal2 obstruction, an abstract whose first input
+# pin has no antenna figures, and a model whose setup arc on one port is 1 ns off
 check-views-bad:
 	$(PYTHON_EXE) checks/make_view_cases.py lef $(VIEWS)/$(BLOCK).lef $(VIEW_CHECKS)/bad.lef
 	@if $(PYTHON_EXE) checks/lef_view_check.py $(VIEW_CHECKS)/bad.lef $(VIEWS)/$(BLOCK).gds > $(VIEW_CHECKS)/bad_lef.log; then \
 		cat $(VIEW_CHECKS)/bad_lef.log; echo "the abstract check accepted a bad abstract"; exit 1; \
 	else \
 		grep "^lef view:\|^LEF" $(VIEW_CHECKS)/bad_lef.log; echo "the abstract check rejected the bad abstract, as it must"; \
+	fi
+	$(PYTHON_EXE) checks/make_view_cases.py lef-antenna $(VIEWS)/$(BLOCK).lef $(VIEW_CHECKS)/bad_antenna.lef
+	@if $(PYTHON_EXE) checks/lef_view_check.py $(VIEW_CHECKS)/bad_antenna.lef $(VIEWS)/$(BLOCK).gds > $(VIEW_CHECKS)/bad_antenna.log; then \
+		cat $(VIEW_CHECKS)/bad_antenna.log; echo "the abstract check accepted an input pin without antenna figures"; exit 1; \
+	else \
+		grep "^lef view:\|^LEF" $(VIEW_CHECKS)/bad_antenna.log; echo "the abstract check rejected the pin without antenna figures, as it must"; \
 	fi
 	$(PYTHON_EXE) checks/make_view_cases.py liberty $(VIEWS)/$(BLOCK).slow.lib $(VIEW_CHECKS)/bad.lib
 	@if $(call liberty_check,$(VIEW_CHECKS)/bad.lib,slow) > $(VIEW_CHECKS)/bad_liberty.log 2>&1; then \

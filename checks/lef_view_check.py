@@ -28,7 +28,12 @@ def read_lef(path):
     pins = {}
     for name, pin in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
         use = re.search(r"USE (\w+) ;", pin)
-        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": layer_rects(pin)}
+        direction = re.search(r"DIRECTION (\w+) ;", pin)
+        antenna = {}
+        for kind, value in re.findall(r"^\s*(ANTENNA\w+AREA) ([\d.]+) ", pin, re.M):
+            antenna[kind] = antenna.get(kind, 0.0) + float(value)
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "shapes": layer_rects(pin), "antenna": antenna,
+                      "direction": direction.group(1) if direction else None}
     obstruction = re.search(r"^\s*OBS(.*?)^\s*END\s*$", body, re.S | re.M)
     obstructions = layer_rects(obstruction.group(1)) if obstruction else []
     return macro.group(1), (float(size.group(1)), float(size.group(2))), pins, obstructions
@@ -98,6 +103,12 @@ def main():
                     faults.append(f"supply pin {pin} has a shape on {layer}")
             continue
         signals += 1
+        # a chip-level antenna check needs the gate behind each input and the driver behind each output
+        needed = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}.get(data["direction"])
+        if needed is None:
+            faults.append(f"pin {pin} has direction {data['direction']}")
+        elif data["antenna"].get(needed, 0.0) <= 0.0:
+            faults.append(f"{data['direction'].lower()} pin {pin} has no {needed}")
         edges = [edge for pattern, edge in EDGES if fnmatch.fnmatchcase(pin, pattern)]
         if not edges:
             faults.append(f"pin {pin} belongs to no edge of the floorplan")

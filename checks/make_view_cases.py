@@ -13,6 +13,15 @@ def bad_lef(source, target):
     open(target, "w").write(text)
 
 
+def bad_lef_antenna(source, target):
+    # the first input pin loses its antenna figures
+    text = open(source).read()
+    pin = re.search(r"^\s*PIN (\S+)\n\s*DIRECTION INPUT ;\n(.*?)^\s*END \1\s*$", text, re.S | re.M)
+    body = re.sub(r"^\s*ANTENNA.*\n", "", pin.group(2), flags=re.M)
+    text = text[:pin.start(2)] + body + text[pin.end(2):]
+    open(target, "w").write(text)
+
+
 def bad_liberty(source, target):
     text = open(source).read()
     arc = re.search(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("(-?[\d.]+)"\)', text)
@@ -22,4 +31,4 @@ def bad_liberty(source, target):
 
 if __name__ == "__main__":
     kind, source, target = sys.argv[1:4]
-    {"lef": bad_lef, "liberty": bad_liberty}[kind](source, target)
+    {"lef": bad_lef, "lef-antenna": bad_lef_antenna, "liberty": bad_liberty}[kind](source, target)

@@ -14,9 +14,10 @@ foreach macro $::macros {
 }
 read_db [file join $out final.odb]
 
-# the abstract comes first, since extraction drops the router's patches from the database
+# the abstract comes first, since extraction drops the router's patches from the database; scripts/lef_antenna.py
+# then adds the pins' antenna figures to it
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views $top.lef]
+    write_abstract_lef -bloat_occupied_layers [file join $view_checks $top.abstract.lef]
 }
 
 # parasitics as sign-off extracts them: the kit's rules with its cut resistances give nominal capacitance, and

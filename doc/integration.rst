@@ -29,6 +29,15 @@ Signals inside the block use Metal1 to Metal5, and TopMetal1 carries only the bl
 abstract obstructs Metal1 to TopMetal1 over all the metal drawn on them, which is all of the die but a strip of
 about 10 um along the north edge, and leaves TopMetal2 free for the chip grid.
 
+Each signal pin of the abstract carries antenna figures taken from the final database, for the chip's router and
+antenna check: ``ANTENNAGATEAREA`` on each input (the gate area of the port buffer or clock buffer behind it, 0.31
+um2 for most inputs), ``ANTENNADIFFAREA`` on each output (the diffusion of the output buffer that drives it), and
+``ANTENNAPARTIALMETALAREA`` on each metal that the pin's net uses inside the block (the sum of the router's segment
+rectangles, which counts bends twice and so overstates the area a little). No input has an antenna diode inside
+the block, so a long chip-level wire to an input needs its own diode or a layer jump near the pin, as the chip's
+antenna repair decides. The block's own antenna check passed on its wiring alone; a chip wire that joins a pin on
+the same metal adds to that pin's partial area.
+
 Power
 -----
 
@@ -139,8 +148,8 @@ View                               Contents
 =================================  ==========================================================================
 ``rescaler.gds``                   the layout, streamed from the final database with the kit's cell and SRAM
                                    layouts merged in
-``rescaler.lef``                   outline, pins, TopMetal1 supply pins and obstructions for the chip's
-                                   placement and routing
+``rescaler.lef``                   outline, pins with their antenna figures, TopMetal1 supply pins and
+                                   obstructions for the chip's placement and routing
 ``rescaler.slow.lib``,             timing of the ports at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 ``rescaler.typical.lib``,          fast (1.32 V, -40 C) corners, without on-chip-variation derates, port
 ``rescaler.fast.lib``              drivers or loads, which the chip adds
@@ -154,7 +163,8 @@ memory map                         the Rescaler memory map document
 =================================  ==========================================================================
 
 The abstract and the timing views are checked by ``make views``: the abstract against the GDS (size, pin edges
-and layers, supply pins, obstructions over all drawn metal, nothing on TopMetal2), and each timing view against
+and layers, supply pins, obstructions over all drawn metal, nothing on TopMetal2, a gate area on every input pin
+and a diffusion area on every output pin), and each timing view against
 the block's own timing at its ports on the same parasitics (every data port's worst setup and hold slack within
 0.02 ns).
 

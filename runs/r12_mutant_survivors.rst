@@ -76,8 +76,9 @@ run 41's sign-off (802c8b0), beside DRC and proof runs   8         equivalent: c
 run 41's record run (b09f45f), beside the release run    8         survived: check open (25 of 30)
 run 41's release-bar run (b09f45f), beside the record    4         equivalent: check passed (26 of 30)
 CI in a clean clone of 60252f0, beside the release       4         survived: check open (25 of 30)
-CI in a clean clone of 9f9785a (release 1.1)            4         survived: check open (25 of 30)
+CI in a clean clone of 9f9785a (release 1.1)             4         survived: check open (25 of 30)
 run 41's second record run (9f9785a), beside DRC runs    8         survived: check open (25 of 30)
+mutants only (649766a), 11:27, beside one DRC run        6         survived: check open (25 of 30)
 =======================================================  ========  ============================================
 
 Own proof

@@ -60,7 +60,7 @@ run (b09f45f) gave the same figures at every mode and corner; both equal run 41'
 | Cells | about 31,000 (the locked size gives 62,000) | 63,123 logic cells by sign-off's count, and its size check passes; 72,858 synthesized without ABC's buffers; 99,301 placed cells in the final database | run 41; run 9 |
 | Utilization, final, with the macros | <= 70% | 64.8% (own clock report) | run 41 |
 | Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | run 41 |
-| Hand-off views checked (own checks) | abstract true to the GDS; models within 0.02 ns of the block at every data port | pass on run 41's final database (470 port slacks per corner), and each check rejects its bad copy; manifest in `runs/views_manifest.txt` | `make views` in run 41's release clone, commit b09f45f |
+| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port | pass on run 41's final database (254 signal pins; 470 port slacks per corner), and each check rejects its bad copies; manifest in `runs/views_manifest.txt` | `make views` on a copy of release 1.1's build, commit 343449f (release 1.1's own views: b09f45f) |
 
 ## Status
 
@@ -77,6 +77,14 @@ Run 41 closed the last own-check miss, `clk_core` skew, at its cause (`runs/r20_
 render branch behind its clock gate reached its registers about 0.2 ns before the ungated registers. The ECO
 stage now puts one weak buffer at the branch's root, and the skew fell from 0.605 ns (run 39) to 0.476 ns.
 Run 39 had closed setup and clock-pin slew (`runs/r19_clock_leaves.rst`).
+
+After release 1.1, the abstract gained antenna figures on every signal pin (gate area behind each input, driver
+diffusion behind each output, the block's wire area per metal; see Outline and pins in the integration notes),
+which OpenROAD's abstract writer leaves out, so that a chip-level antenna check sees the gates behind the pins.
+`make views` at commit 343449f, on a copy of release 1.1's build, rebuilt the views from the same final database:
+the GDS, the Liberty views, both netlists and both SDC files have the SHA-256 sums of release 1.1's, each SPEF
+differs from release 1.1's only in its date line, and the LEF differs by the antenna statements alone
+(`runs/views_manifest.txt` is this run's manifest). The layout, and so the sign-off verdict, is release 1.1's.
 
 Open:
 - Mutants: the all draw reaches its bar (26 of 30) only when the tool's proof that mutant 3 (the vertical
@@ -112,7 +120,7 @@ failing test.
 | `make ci` | the test command: bench, coverage, mutants, flow through global placement, early sign-off, floorplan and constraint checks |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global-route`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each saved as a database under build/rescaler and redone only when its inputs' content changes; `make eco` extracts the routed database in a session of its own, repairs on those parasitics and routes the change, and the final database is written from it |
 | `make signoff` | rebuilds what is stale to GDS, runs `signoff run signoff/rescaler.toml` and the project's own checks (scan shift, clock report, reset X, TopMetal2, feed points), each with its bad input |
-| `make views` | the hand-off views under build/rescaler/views (GDS, LEF, Liberty and SPEF per corner, netlists with and without supplies, SDC per mode, manifest), then `make check-views check-views-bad`: the abstract against the GDS and each timing model against the block's port timing, each check with a bad copy that it must reject |
+| `make views` | the hand-off views under build/rescaler/views (GDS, LEF with each signal pin's antenna figures, Liberty and SPEF per corner, netlists with and without supplies, SDC per mode, manifest), then `make check-views check-views-bad`: the abstract against the GDS and each timing model against the block's port timing, each check with bad copies that it must reject |
 | `signoff run signoff/rescaler_extra_rules.toml --only drc --out build/signoff_extra` | the kit's extra DRC rules on the final layout, which the main sign-off leaves out above 10,000 cells |
 | `make check-mutant-proof`, `make check-mutant-proof-bad` | the stand-in for the tool's proof of mutant 3: a sequential equivalence proof of the RTL against that mutant (SRAMs cut, clock gates as enables, one clock, zero start), and the same proof on a mutant that changes an output, which it must reject; about 35 and 3 minutes |
 | `make congestion` | a trial global route of the placed database |

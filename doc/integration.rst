@@ -31,7 +31,7 @@ about 10 um along the north edge, and leaves TopMetal2 free for the chip grid.
 
 Each signal pin of the abstract carries antenna figures taken from the final database, for the chip's router and
 antenna check: ``ANTENNAGATEAREA`` on each input (the gate area of the port buffer or clock buffer behind it, 0.31
-um2 for most inputs), ``ANTENNADIFFAREA`` on each output (the diffusion of the output buffer that drives it), and
+um2 for most inputs), ``ANTENNADIFFAREA`` on each output (the diffusion of the cell that drives it), and
 ``ANTENNAPARTIALMETALAREA`` on each metal that the pin's net uses inside the block (the sum of the router's segment
 rectangles, which counts bends twice and so overstates the area a little). No input has an antenna diode inside
 the block, so a long chip-level wire to an input needs its own diode or a layer jump near the pin, as the chip's

@@ -207,3 +207,12 @@ is judged on the run named in the last column.
      - The ECO stage puts one sg13g2_buf_1 at the render branch's root, beside its clock gate, before it
        repairs on the extracted routes (0.087 ns later at the slow corner on run 39's routed database).
      - own clock report of the closing run (run 41: 0.476 ns)
+   * - 25
+     - The hand-off abstract, as OpenROAD's abstract writer gives it, has no antenna figures on its pins, so a
+       chip-level router and antenna check would see no gate behind an input pin and could leave a long chip
+       wire on it that breaks the antenna rule in the chip's GDS.
+     - medium
+     - ``make views`` adds each signal pin's gate area, driver diffusion and in-block wire area per metal from
+       the final database, and the abstract check requires a gate area on every input and a diffusion area on
+       every output.
+     - ``make views`` (commit 343449f: 254 signal pins; the check rejects an input pin without figures)

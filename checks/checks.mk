@@ -4,7 +4,7 @@ CHECK_SPEF ?=
 UNBUILT_DATABASE ?= $(BUILD)/place.odb
 BROKEN_CHAIN ?= 3
 
-.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad check-mutant-proof check-mutant-proof-bad
+.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad check-mutant-proof check-mutant-proof-bad probe-antenna
 
 # a check judges the database as it stands, and builds none
 scan_shift = OPENROAD="$(OPENROAD)" THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) checks/scan_shift.sh
@@ -84,3 +84,8 @@ check-mutant-proof-bad:
 	else \
 		tail -n 12 $$log; echo "the proof failed on the changed mutant without deciding it"; exit 1; \
 	fi
+
+# antenna probe of the final GDS with a stricter copy of the kit's antenna deck, which sign-off does not run; it
+# lists each marker with its cumulative ratio and fails only when the deck cannot run (about 40 minutes on one core)
+probe-antenna: $(BUILD)/final.gds
+	scripts/antenna_probe.sh $(BUILD)/final.gds $(BLOCK) $(CHECK_OUT)/antenna_probe

@@ -36,7 +36,10 @@ um2 for most inputs), ``ANTENNADIFFAREA`` on each output (the diffusion of the c
 rectangles, which counts bends twice and so overstates the area a little). No input has an antenna diode inside
 the block, so a long chip-level wire to an input needs its own diode or a layer jump near the pin, as the chip's
 antenna repair decides. The block's own antenna check passed on its wiring alone; a chip wire that joins a pin on
-the same metal adds to that pin's partial area.
+the same metal adds to that pin's partial area. A stricter copy of the kit's antenna deck, which counts a driver
+only at the layers where it is already joined, finds one gate inside the block at a cumulative ratio of 200.44
+against 200 (the gate of ``fanout15011``, whose driver joins it through Metal4; see the run record Antenna probe
+of release 1.1); the kit's deck as shipped and the block's sign-off pass it.
 
 Power
 -----

@@ -90,3 +90,6 @@ Run 41 is ``make signoff`` in a clean clone of 802c8b0 beside the locked limits,
 folder began with run 39's files; make rebuilt the route stage's extraction, the ECO stage (which now delays the
 render branch at its root) and what follows. It is the first run whose sign-off gave SIGNOFF PASS. Its record run and its release-bar run (release 1.1) ran on the same layout at b09f45f
 (``runs/r20_render_root_delay.rst``).
+
+The antenna probe of release 1.1's GDS, with a stricter copy of the kit's antenna deck, is recorded in
+``runs/r21_antenna_probe.rst``.

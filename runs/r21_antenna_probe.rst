@@ -29,4 +29,8 @@ Result: one net, two gate fingers, against the limit of 200 on the cumulative ra
   database, which would make a new layout and need a new sign-off and a new extra-rule DRC run.
 - No other gate of the block reached the limit under the stricter copy.
 
+The kit's antenna deck as shipped was run by hand on the same GDS for comparison (``klayout -b -r`` on the
+kit's ``antenna.drc`` with ``-rd input=``, ``topcell=rescaler`` and ``report=``, 13:27 to 14:03 on 2026-12-27, one
+core): 0 markers in its 31 rule categories, so it passes the gate above, as the notes lead one to expect.
+
 The probe was not run on earlier layouts.

@@ -109,7 +109,7 @@ Open:
 - A probe of release 1.1's GDS with a stricter copy of the kit's antenna deck, which counts a driver as
   protection only at the layers where it is already joined, found one gate over the limit: `fanout15011`, whose
   driver joins it through Metal4, sees 68.8 um2 of Metal3 for a cumulative ratio of 200.44 against 200
-  (`runs/r21_antenna_probe.rst`). Sign-off's antenna check passes it, and the sign-off command's notes on closing
+  (`runs/r21_antenna_probe.rst`). Sign-off's antenna check and the kit's antenna deck as shipped (run by hand: 0 markers) pass it, and the sign-off command's notes on closing
   say that ratios up to 220 may stand. It is listed, not fixed: a diode there needs an ECO and a new layout.
 - The design is 72,858 cells against the planned 31,000, at the smaller of the two allowed spans
   (`runs/r01_first_synthesis.rst`).

@@ -32,5 +32,11 @@ parts (wells, front end, back end) wait behind it. No result is on record for it
 
 Run 41's GDS (release 1.1: ``build/rescaler/final.gds`` of the release clone, streamed at 07:26 from the same final
 database as run 41's sign-off) was given the same command (``--out build/signoff_extra41``, 1 job) at 07:27 on
-2026-12-27. It cannot end within the session that made the release (over 5 h on one core), and no result is on
-record for it.
+2026-12-27. It was ended with its session, under 4 h into the maximal deck, and no result is on record for it.
+Release 1.0's run (``signoff_extra35b``) was ended with the same session.
+
+The command was started again on release 1.1's GDS (the same file, SHA-256 00c3c62c..., ``--out
+build/signoff_extra41b``, 1 job) at 11:27 on 2026-12-27, at the start of a session, on a machine otherwise loaded
+with at most one other single-core deck and one four-job check. Its maximal deck began at 11:31; at 17:10 it had
+run 5 h 39 min (5 h 39 min of CPU time) without a result, past the 5 h 14 min that it took on run 23's GDS, and
+the main-rule parts were waiting behind it.

@@ -50,7 +50,7 @@ run (b09f45f) gave the same figures at every mode and corner; both equal run 41'
 | Equivalence, crossings, structure | pass | pass | run 41 |
 | Scan shift through every chain (own check) | all eight chains | pass, and the check rejects its bad input | run 41, 802c8b0 |
 | Four-state reset simulation (own check) | no unknown control output | pass | run 41 |
-| DRC, IHP extra rules | no marker | 0 markers on run 23's GDS; on release 1.0's (run 35) and run 41's: see Status | `runs/r16_extra_drc.rst` |
+| DRC, IHP extra rules | no marker | 0 markers on run 23's GDS; no result on release 1.0's (run 35) or release 1.1's (run 41): see Status | `runs/r16_extra_drc.rst` |
 | DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 41 |
 | Antennas, routing checker | none | none | run 41 |
 | Antennas, probe with a stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | one gate at a cumulative ratio of 200.44, listed, not fixed (`runs/r21_antenna_probe.rst`) | `make probe-antenna` on release 1.1's GDS |
@@ -100,10 +100,10 @@ Open:
   `runs/r12_mutant_survivors.rst` (not a proof), the other four survivors change no port either, so no test can
   catch them.
 - The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one core).
-  On release 1.0's GDS (run 35) they were started again at 05:32 on 2026-12-27 (`--out
-  build/signoff_extra35b`, one core) and had not ended when this was written (at 11:10, 5 h 32 min into the maximal deck); on release 1.1's GDS
-  they were started at 07:27 the same day (`--out build/signoff_extra41`) and cannot end within the session that
-  made the release, since they take over 5 h. Neither release has an extra-rule result on record
+  Every later run of them was ended with its session before the maximal deck finished: on release 1.0's GDS
+  after 5 h 32 min of that deck, and on release 1.1's GDS once after under 4 h. They were started again on
+  release 1.1's GDS at 11:27 on 2026-12-27 (`--out build/signoff_extra41b`, one core), and at 17:10 the maximal
+  deck had run 5 h 39 min without a result. Neither release has an extra-rule result on record
   (`runs/r16_extra_drc.rst`); the release bars leave the extra rules out at this size, so release 1.1's sign-off
   does not cover them.
 - A probe of release 1.1's GDS with a stricter copy of the kit's antenna deck, which counts a driver as

@@ -165,6 +165,10 @@ View                               Contents
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
 
+The GDS of release 1.1 has no marker under the kit's main DRC rules (sign-off of run 41) nor under its extra
+rules (the maximal deck and the main-rule parts, in one run of 6 h 09 min; run record Extra DRC rules), with the
+SRAMs checked as black boxes and density not checked in either.
+
 The abstract and the timing views are checked by ``make views``: the abstract against the GDS (size, pin edges
 and layers, supply pins, obstructions over all drawn metal, nothing on TopMetal2, a gate area on every input pin
 and a diffusion area on every output pin), and each timing view against

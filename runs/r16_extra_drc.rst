@@ -37,6 +37,16 @@ Release 1.0's run (``signoff_extra35b``) was ended with the same session.
 
 The command was started again on release 1.1's GDS (the same file, SHA-256 00c3c62c..., ``--out
 build/signoff_extra41b``, 1 job) at 11:27 on 2026-12-27, at the start of a session, on a machine otherwise loaded
-with at most one other single-core deck and one four-job check. Its maximal deck began at 11:31; at 17:10 it had
-run 5 h 39 min (5 h 39 min of CPU time) without a result, past the 5 h 14 min that it took on run 23's GDS, and
-the main-rule parts were waiting behind it.
+with at most one other single-core deck and one four-job check. Its maximal deck began at 11:31 and ended at 17:12
+(20,448 s); the main-rule parts (wells, front end, back end) ran after it, and the run ended at 17:39 (6 h 09 min
+in all)::
+
+    PASS  drc          3 of 3 items passed, 22154 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    Number of DRC errors for maximum rule set: 0
+
+Release 1.1's GDS therefore has no marker in any of the 272 rule categories of the maximal deck, nor in the
+main-rule parts run alongside it (9 well, 41 front-end and 540 back-end categories, each report read: 0 items).
+The SRAMs were checked as black boxes and density was not checked, as in the main sign-off runs. This is the
+extra-rule result on record for release 1.1. Release 1.0's GDS has none.

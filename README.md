@@ -20,7 +20,8 @@ same layout (commit b09f45f, `--record`, 8 jobs), from which `runs/signoff.csv` 
 own check passing again: the tool's proof of mutant 3 ran out of time there, as it did in a second record run at
 9f9785a, which wrote the same figures. That proof ends in some runs and not in others (see Status), so a repeated
 `make signoff` of the same layout can report mutants as open. The kit's extra DRC rules, which the release bars
-leave out at this size, have no result on record for either release (see Status).
+leave out at this size, found no marker on release 1.1's GDS ("PASS drc 3 of 3 items passed", one core, 6 h 09
+min; `runs/r16_extra_drc.rst`).
 
 ## Targets and measured results
 
@@ -50,7 +51,7 @@ run (b09f45f) gave the same figures at every mode and corner; both equal run 41'
 | Equivalence, crossings, structure | pass | pass | run 41 |
 | Scan shift through every chain (own check) | all eight chains | pass, and the check rejects its bad input | run 41, 802c8b0 |
 | Four-state reset simulation (own check) | no unknown control output | pass | run 41 |
-| DRC, IHP extra rules | no marker | 0 markers on run 23's GDS; no result on release 1.0's (run 35) or release 1.1's (run 41): see Status | `runs/r16_extra_drc.rst` |
+| DRC, IHP extra rules | no marker | 0 markers on release 1.1's GDS (maximal deck, 272 rule categories, and the main-rule parts; 6 h 09 min on one core); 0 on run 23's; no result on release 1.0's | `signoff run signoff/rescaler_extra_rules.toml --only drc -j 1` on release 1.1's GDS, `runs/r16_extra_drc.rst` |
 | DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | run 41 |
 | Antennas, routing checker | none | none | run 41 |
 | Antennas, probe with a stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | one gate at a cumulative ratio of 200.44, listed, not fixed (`runs/r21_antenna_probe.rst`) | `make probe-antenna` on release 1.1's GDS |
@@ -70,7 +71,8 @@ and the twelve-run bench with both goals met, no memory-map mismatch and 99% cov
 the flow from synthesis through scan, floorplan, placement, clock trees, global and detailed routing, an ECO
 stage on extracted parasitics, antenna repair, fill and GDS; `make signoff` from a clean clone, which gave
 SIGNOFF PASS in run 41 with every own check passing; setup, hold, electrical limits, clock-pin slew and skew at
-every corner; the hand-off views with their manifest and their own checks; the integration notes; release 1.1
+every corner; the hand-off views with their manifest and their own checks; the integration notes; the kit's
+extra DRC rules on release 1.1's GDS, with no marker; release 1.1
 (tag `v1.1`, run 41's layout), whose release-bar run gave SIGNOFF PASS. Release 1.0 (tag `v1.0`) is run 35's
 layout, which was not signed off (`runs/r18_run35_signoff.rst`).
 
@@ -99,13 +101,6 @@ Open:
   while `make check-mutant-proof-bad` rejects a mutant that changes an output. By the reasoning in
   `runs/r12_mutant_survivors.rst` (not a proof), the other four survivors change no port either, so no test can
   catch them.
-- The kit's extra DRC rules found no marker on run 23's GDS (`runs/r16_extra_drc.rst`, 5 h 18 min on one core).
-  Every later run of them was ended with its session before the maximal deck finished: on release 1.0's GDS
-  after 5 h 32 min of that deck, and on release 1.1's GDS once after under 4 h. They were started again on
-  release 1.1's GDS at 11:27 on 2026-12-27 (`--out build/signoff_extra41b`, one core), and at 17:10 the maximal
-  deck had run 5 h 39 min without a result. Neither release has an extra-rule result on record
-  (`runs/r16_extra_drc.rst`); the release bars leave the extra rules out at this size, so release 1.1's sign-off
-  does not cover them.
 - A probe of release 1.1's GDS with a stricter copy of the kit's antenna deck, which counts a driver as
   protection only at the layers where it is already joined, found one gate over the limit: `fanout15011`, whose
   driver joins it through Metal4, sees 68.8 um2 of Metal3 for a cumulative ratio of 200.44 against 200

@@ -79,6 +79,10 @@ CI in a clean clone of 60252f0, beside the release       4         survived: che
 CI in a clean clone of 9f9785a (release 1.1)             4         survived: check open (25 of 30)
 run 41's second record run (9f9785a), beside DRC runs    8         survived: check open (25 of 30)
 mutants only (649766a), 11:27, beside one DRC run        6         survived: check open (25 of 30)
+CI of 8e9c3fa, stopped after it by an unset variable     4         survived: check open (25 of 30)
+CI in a clean clone of 3e90ab5                           4         set aside by rule, redrawn: passed (26 of 30)
+CI in a clean clone of b5730f3                           4         survived: check open (25 of 30)
+CI in a clean clone of 6358759                           4         equivalent: check passed (26 of 30)
 =======================================================  ========  ============================================
 
 Own proof

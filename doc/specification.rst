@@ -192,6 +192,12 @@ banks. Any other slot, and every cycle in which no line is rendering, is free: i
 debug read and otherwise the oldest word in the write FIFO. Rendering therefore never waits for a write or a
 debug read. The order of a link write and a rendered read of the same cell within one frame is free.
 
+A bank is read only in two cases. Every bank is read in each read slot of a covered pair, so bank reads
+fall between a line's strobe and the registration of its last pair. One bank, the one that bits ``[11:9]`` of
+``DBG_ADDR`` select, is read once for each read of ``DBG_DATA_LO``, between the read's address handshake and
+its response. In every other cycle each bank's read enable (``A_MEN`` with ``A_REN`` at the macro) is low, so
+a bank draws no read current while no line is rendering and no debug read of it is waiting.
+
 Descriptor commit
 -----------------
 
@@ -371,6 +377,11 @@ pins in the channels and the registers beside them with the least skew between a
 Clock gates (sg13g2_slgcp_1 with the test enable) switch off the render pipeline from the aligner to the output
 register when no line is rendering, each window's pending descriptors between writes, and the active
 descriptors except at a commit's application.
+
+The render clock runs from a strobe until the last pair of the line has left the output register, and while
+the core domain is in reset, so that the synchronous clears take effect. It then stops: from the fourth
+``clk_core`` edge after the latest of the last strobe, the registration of the last line's last pair and the
+release of the core reset, the render clock has no rising edge until the next strobe.
 
 The tree builder balances each clock on its own, and gives the ``clk_core`` registers a mean insertion delay of
 about 3.6 ns at the slow corner against 1.8 ns for ``clk_axi``. Because the two are timed as related, delay

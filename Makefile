@@ -29,14 +29,16 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# run a stage with its log, and keep its run time
+# run a stage with its log, and keep its run time, in the build folder or the one given third
+stage_dir = $(if $(3),$(3),$(BUILD))
 define run_stage
-	@echo "$(1): running, log in $(BUILD)/$(1).log"
+	@echo "$(1): running, log in $(stage_dir)/$(1).out"
+	@mkdir -p $(stage_dir)
 	@start=$$(date +%s); \
-	if $(2) > $(BUILD)/$(1).out 2>&1; then \
-		echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt; \
+	if $(2) > $(stage_dir)/$(1).out 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(stage_dir)/runtimes.txt; \
 	else \
-		tail -n 30 $(BUILD)/$(1).out; echo "$(1) failed, see $(BUILD)/$(1).log"; exit 1; \
+		tail -n 30 $(stage_dir)/$(1).out; echo "$(1) failed, see $(stage_dir)/$(1).out"; exit 1; \
 	fi
 endef
 
@@ -198,27 +200,31 @@ $(BUILD)/final.gds: $(BUILD)/gds.hash
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
+include eco/eco.mk
+
 # hand-off views: abstract, timing models and parasitics, one corner a session, then the constraints of each mode
-VIEWS := $(BUILD)/views
-VIEW_CHECKS := $(BUILD)/view_checks
+# release 1.2's views come from the ECO's database
+RELEASE := $(ECO)
+VIEWS := $(RELEASE)/views
+VIEW_CHECKS := $(RELEASE)/view_checks
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-$(VIEWS)/$(BLOCK).%.lib: $(BUILD)/final.odb flow/views.tcl $(SDC)
+$(VIEWS)/$(BLOCK).%.lib: $(RELEASE)/final.odb flow/views.tcl $(SDC)
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_$*,VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/views_$*.log flow/views.tcl)
+	$(call run_stage,views_$*,BUILD_DIR=$(RELEASE) VIEW_CORNER=$* $(OPENROAD) -log $(RELEASE)/views_$*.log flow/views.tcl,$(RELEASE))
 
 $(VIEWS)/$(BLOCK).%.sdc: $(VIEWS)/$(BLOCK).slow.lib $(VIEWS)/$(BLOCK).fast.lib flow/sdc_view.tcl $(SDC)
-	$(call run_stage,views_sdc_$*,VIEW_MODE=$* $(OPENROAD) -log $(BUILD)/views_sdc_$*.log flow/sdc_view.tcl)
+	$(call run_stage,views_sdc_$*,BUILD_DIR=$(RELEASE) VIEW_MODE=$* $(OPENROAD) -log $(RELEASE)/views_sdc_$*.log flow/sdc_view.tcl,$(RELEASE))
 
 # the abstract with each signal pin's antenna figures (gate, diffusion and wire area inside the block)
 $(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK).slow.lib scripts/lef_antenna.py
-	$(call run_stage,views_lef,ANTENNA_DATABASE=$(BUILD)/final.odb ANTENNA_INPUT=$(VIEW_CHECKS)/$(BLOCK).abstract.lef \
-		ANTENNA_OUTPUT=$@ openroad -no_init -no_splash -python -exit scripts/lef_antenna.py)
+	$(call run_stage,views_lef,ANTENNA_DATABASE=$(RELEASE)/final.odb ANTENNA_INPUT=$(VIEW_CHECKS)/$(BLOCK).abstract.lef \
+		ANTENNA_OUTPUT=$@ openroad -no_init -no_splash -python -exit scripts/lef_antenna.py,$(RELEASE))
 
-views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc) $(BUILD)/final.gds
-	cp $(BUILD)/final.gds $(VIEWS)/$(BLOCK).gds
-	cp $(BUILD)/final.v $(VIEWS)/$(BLOCK).v
-	cp $(BUILD)/final_pg.v $(VIEWS)/$(BLOCK).pg.v
+views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(BLOCK).$(mode).sdc) $(RELEASE)/final.gds
+	cp $(RELEASE)/final.gds $(VIEWS)/$(BLOCK).gds
+	cp $(RELEASE)/final.v $(VIEWS)/$(BLOCK).v
+	cp $(RELEASE)/final_pg.v $(VIEWS)/$(BLOCK).pg.v
 	$(MAKE) --no-print-directory check-views check-views-bad
 	$(PYTHON_EXE) scripts/write_manifest.py $(VIEWS) > $(VIEWS)/manifest.txt
 	@cat $(VIEWS)/manifest.txt
@@ -256,9 +262,9 @@ check-views-bad:
 		grep "^liberty view:\|^LIBERTY" $(VIEW_CHECKS)/bad_liberty.log; echo "the model check rejected the bad model, as it must"; \
 	fi
 
-# the TopMetal2 check on the final layout
-check-topmetal2: $(BUILD)/final.gds
-	$(PYTHON_EXE) checks/topmetal2_check.py $(BUILD)/final.gds
+# the TopMetal2 check on the released layout
+check-topmetal2: $(RELEASE)/final.gds
+	$(PYTHON_EXE) checks/topmetal2_check.py $(RELEASE)/final.gds
 
 # the feed points of the drop analysis follow the straps of the floorplan
 check-feed-points: $(BUILD)/floorplan.odb
@@ -266,19 +272,22 @@ check-feed-points: $(BUILD)/floorplan.odb
 	@cmp $(BUILD)/$(BLOCK).power.toml signoff/$(BLOCK).power.toml \
 		|| { echo "signoff/$(BLOCK).power.toml is stale: regenerate it with scripts/feed_points.tcl"; exit 1; }
 
-# the whole sign-off of the final layout, then the project's own checks; every part runs, and any failure fails
+# the whole sign-off of the released layout, release 1.2's ECO, then the project's own checks on it; every part
+# runs, and any failure fails. Release 1.1's own configuration runs on its database as
+# signoff run signoff/$(BLOCK).toml.
 OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 check-topmetal2-bad \
 	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds
+SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
+signoff: $(RELEASE)/final.gds $(ECO_BENCH)/design.json
 	@status=0; \
-	signoff run signoff/$(BLOCK).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_eco || status=1; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(BUILD)/final.odb \
-			CHECK_SPEF=build/signoff/$(BLOCK)/parasitics/slow_1p08V_125C.spef > $(BUILD)/$$check.log 2>&1; then \
+		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RELEASE)/final.odb \
+			CHECK_SPEF=build/signoff/$(BLOCK)_eco/parasitics/slow_1p08V_125C.spef > $(RELEASE)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
-			tail -n 5 $(BUILD)/$$check.log; echo "$$check: FAIL"; status=1; \
+			tail -n 5 $(RELEASE)/$$check.log; echo "$$check: FAIL"; status=1; \
 		fi; \
 	done; \
 	exit $$status

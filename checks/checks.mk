@@ -1,5 +1,5 @@
-CHECK_DATABASE ?= $(BUILD)/final.odb
-CHECK_OUT ?= $(BUILD)/checks
+CHECK_DATABASE ?= $(RELEASE)/final.odb
+CHECK_OUT ?= $(RELEASE)/checks
 CHECK_SPEF ?=
 UNBUILT_DATABASE ?= $(BUILD)/place.odb
 BROKEN_CHAIN ?= 3
@@ -87,5 +87,5 @@ check-mutant-proof-bad:
 
 # antenna probe of the final GDS with a stricter copy of the kit's antenna deck, which sign-off does not run; it
 # lists each marker with its cumulative ratio and fails only when the deck cannot run (about 40 minutes on one core)
-probe-antenna: $(BUILD)/final.gds
-	scripts/antenna_probe.sh $(BUILD)/final.gds $(BLOCK) $(CHECK_OUT)/antenna_probe
+probe-antenna: $(RELEASE)/final.gds
+	scripts/antenna_probe.sh $(RELEASE)/final.gds $(BLOCK) $(CHECK_OUT)/antenna_probe

@@ -298,6 +298,17 @@ The render pipeline runs on a gated ``clk_core`` that is enabled while a line is
 pipeline stage holds a read, and during reset. The pending descriptors of each window run on a clock gated by
 writes to that window.
 
+Size
+----
+
+At SPAN 2, the smaller of the two allowed spans, the block is about 63,000 logic cells as sign-off counts them,
+without buffers and tie cells. The first synthesis at SPAN 2 gave 76,999 cells without the buffers that ABC
+adds, and the netlist of RTL freeze has 72,858, of which sign-off counts 63,123 as logic cells. The other 9,735
+are buffers and tie cells, about 8,000 of them ties for the flops' reset pins (first synthesis run record). Most
+of the size lies in the horizontal accumulator, whose sixteen edge multipliers and middle sums have ``N`` lanes
+each. The first plan of 31,000 cells was made before the lanes were sized, and the locked cell figure of 62,000,
+twice that plan, comes from it.
+
 Floorplan
 ---------
 

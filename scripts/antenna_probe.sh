@@ -25,22 +25,29 @@ for pattern in "put('has_diode', 0)" '"d" => diode, var =>' 'area(d) > 0.16 ? 0 
 done
 klayout -b -r "$work/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$work/antenna.lyrdb" \
     > "$work/strict.log" 2>&1 || { tail -n 20 "$work/strict.log"; echo "antenna probe: the deck failed"; exit 1; }
-"$python" - "$work/antenna.lyrdb" <<'PY'
+"$python" - "$work/antenna.lyrdb" "$work/markers.txt" <<'PY'
 import sys
+import klayout.db
 import klayout.rdb as rdb
 
 report = rdb.ReportDatabase("antenna")
 report.load(sys.argv[1])
 total = 0
-for category in report.each_category():
-    if category.num_items() == 0:
-        continue
-    for item in report.each_item_per_category(category.rdb_id()):
-        values = {report.tag_name(value.tag_id): value for value in item.each_value() if value.tag_id}
-        shapes = [str(value) for value in item.each_value() if not value.tag_id]
-        cumulative = max((float(str(value).split(":")[1]) for name, value in values.items()
-                          if name.startswith("sum_")), default=float("nan"))
-        print(f"antenna probe: {category.name()} cumulative ratio {cumulative:.2f} at {shapes[0] if shapes else '?'}")
-        total += 1
+with open(sys.argv[2], "w") as markers:
+    for category in report.each_category():
+        if category.num_items() == 0:
+            continue
+        for item in report.each_item_per_category(category.rdb_id()):
+            values = {report.tag_name(value.tag_id): value for value in item.each_value() if value.tag_id}
+            shapes = [value for value in item.each_value() if not value.tag_id]
+            cumulative = max((float(str(value).split(":")[1]) for name, value in values.items()
+                              if name.startswith("sum_")), default=float("nan"))
+            print(f"antenna probe: {category.name()} cumulative ratio {cumulative:.2f} at "
+                  f"{str(shapes[0]) if shapes else '?'}")
+            if not shapes or not (shapes[0].is_polygon() or shapes[0].is_box()):
+                sys.exit(f"antenna probe: the marker of {category.name()} has no gate shape")
+            box = shapes[0].polygon().bbox() if shapes[0].is_polygon() else shapes[0].box()
+            markers.write(f"{category.name()} {cumulative:.2f} {box.left} {box.bottom} {box.right} {box.top}\n")
+            total += 1
 print(f"antenna probe: {total} markers in {report.num_items()} report items")
 PY

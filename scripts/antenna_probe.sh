@@ -12,7 +12,9 @@ work=$3
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 python=${PYTHON_EXE:-python3}
 
+# the kit's deck reads a relative report path from the input's folder
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 rm -f "$work/antenna.lyrdb"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$work/strict.drc"

@@ -297,14 +297,12 @@ clean:
 
 include checks/checks.mk
 
-# continuous integration: the bench, its mutants, the flow through global placement on the designed floorplan,
-# the early sign-off of that database, and the floorplan and constraint checks with their bad inputs
-# The mutants check runs at four jobs: the all draw reaches its bar only when the equivalence proof of one render
-# clock-gate mutant ends within its CPU-time limit, and with eight jobs on the machine that proof ran out of time
-# (see the mutant survivors record in runs/).
+# continuous integration: the bench with release 1.2's checks, its mutants, the flow through global placement on
+# the designed floorplan, the early sign-off of that database, and the floorplan and constraint checks with their
+# bad inputs
 FUNCTION_JOBS ?= 4
-ci:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/ci/function
+ci: $(ECO_BENCH)/design.json
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/ci/function
 	$(MAKE) global-place
 	signoff run signoff/$(BLOCK).toml --early $(BUILD)/global_place.odb -j $(THREADS) --out build/ci/early
 	CHECK_DATABASE=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl

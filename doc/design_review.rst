@@ -216,3 +216,13 @@ is judged on the run named in the last column.
        the final database, and the abstract check requires a gate area on every input and a diffusion area on
        every output.
      - ``make views`` (commit 343449f: 254 signal pins; the check rejects an input pin without figures)
+   * - 26
+     - The router joined the input of ``fanout15011`` on ``net15013`` through a Metal2 segment to a 177 um
+       Metal3 run that meets its driver only on Metal4, so while Metal3 is etched the gate carries the run
+       alone: a cumulative ratio of 200.44 against 200 under the stricter copy of the kit's antenna deck
+       (release 1.1), which the kit's deck as shipped and the block's sign-off pass.
+     - medium
+     - A metal-only ECO on release 1.1's routed database (release 1.2): the Via2 that joins the gate to the
+       run is lifted to a Via3, and a 2.1 um Metal4 jumper comes back down to the gate's own Metal3 stub. No
+       cell and no other net changes.
+     - antenna probe of release 1.2's GDS (no marker); sign-off ``frozen`` (one net rerouted)

@@ -13,7 +13,8 @@ gds = "build/rescaler_eco/final.gds"
 [frozen]
 start = "build/rescaler/final.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal2", "Via2", "Metal3", "Via3", "Metal4"]
+# the jumper changes Metal2 to Metal4 and their vias only
+layers = ["Metal1", "Via1", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a Metal4 jumper on the one net whose gate exceeded the antenna ratio while Metal3 is etched"
 
 [[mode]]
@@ -26,8 +27,13 @@ name = "shift"
 sdc = ["constraints/rescaler.sdc"]
 vars = { sdc_mode = "shift" }
 
+# release 1.2's bench checks each bank's reads and the render clock in these models, on the RTL and both netlists
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "eco/sram_model.sv"
+
+[sim]
+models = ["eco/clock_gate_model.sv"]
 
 # write FIFO between clk_wr and clk_core
 # the flat netlist names the write pointer after the synchronizer input it drives

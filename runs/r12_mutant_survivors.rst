@@ -108,3 +108,46 @@ It prints PROOF PASS, PROOF FAIL or PROOF UNDECIDED, and passes only on the firs
 No own check therefore stands in with a pass: the stand-in is in the repository and fails (undecided), and is not
 among the own checks of ``make signoff``, whose run it would fail on every layout.
 
+
+Release 1.2's bench
+-------------------
+
+Most survivors of both draws waste power without changing a pixel. Mutants 0 and 92 keep one bank's read
+enable on (``render`` stuck at 1 for bank 1, the debug term stuck at 1 for bank 6), and mutants 16 and 102 read
+a bank on every debug read whatever bank is addressed. Mutant 12 (``px_valid`` stuck at 1 in ``render_enable``)
+and mutant 3 hold the render clock gate open while the pipeline is idle. The specification now states when a
+bank is read and when the render clock stops (sections Bank access and Clock structure). Release 1.2's bench
+checks both, so these mutants are caught by tests and not left to the tool's proof.
+
+The checks live in models that the ECO's configuration names, since the bench may not reach inside the design:
+``eco/sram_model.sv`` replaces the SRAM's model and flags a read (``A_MEN`` and ``A_REN`` at a rising ``A_CLK``)
+outside the windows the bench allows, and ``eco/clock_gate_model.sv`` replaces ``sg13g2_slgcp_1`` and flags a
+pulse of the render gate from the fourth ``clk_core`` edge after the last strobe, line end or core reset release.
+The bench change (``eco/rescaler_tb.patch``, applied by ``make eco-bench`` to a copy of the frozen bench)
+publishes the windows through a package that both models share. Each model finds its bank or the render gate
+by its instance name, which the RTL and both netlists keep, so the checks run in gate simulation too, and the
+bench prints a note if either never ran. The render gate's last pulse came at most two edges after a core reset
+release, and at most one after a line end or strobe, on the unmutated RTL.
+
+Trial runs of the ECO's configuration in a separate clone before the change was committed, at 4 jobs unless
+stated:
+
+==========================================  =================================================================
+Check                                       Result
+==========================================  =================================================================
+bench                                       17 of 17 items passed, 32 s
+coverage (1 job)                            3 of 3 items passed (lines 99.69%, branches 99.28%)
+mutants                                     2 of 2 items passed: all draw 30 of 30, control 19 of 20; the
+                                            survivor is 93 (``write_port.sv:120``)
+gatesim (2 jobs)                            24 of 24 items passed, 2,798 s, "simulated by the project's own
+                                            models: sg13g2_slgcp_1"
+==========================================  =================================================================
+
+Mutants 0, 16, 92 and 102 failed on "bank N read at address ... with no line rendering and no debug read of it
+waiting", and mutants 3 and 12 on "render clock pulse 4 clk_core edges after the last strobe, last pair or core
+reset". The same six changes, built by hand into copies of the RTL, failed all twelve runs each on those messages.
+
+The checks are looser than the specification in three places, none of which the six mutants reach: a debug read
+cut by an AXI reset keeps its bank's window open until the next read response, render pulses are allowed while
+``rst_core_n`` is low and on the edge that captures a strobe, and bank reads are allowed from the fall of
+``rst_core_n`` until the synchronized reset has cleared the line.

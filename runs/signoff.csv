@@ -14,3 +14,18 @@ rescaler,setup_slack_ns,0.104089
 rescaler,synth_cells,142879
 rescaler,timed_endpoints,33597
 rescaler,wire_length_um,5.48974e+06
+rescaler_eco,bench_first_pair_cycles,13
+rescaler_eco,bench_pixels_per_cycle,2
+rescaler_eco,cell_area_um2,1.54595e+06
+rescaler_eco,core_area_um2,4.23597e+06
+rescaler_eco,die_area_um2,4.33178e+06
+rescaler_eco,excepted_endpoints,364
+rescaler_eco,exceptions,11
+rescaler_eco,hold_slack_ns,0.029004
+rescaler_eco,max_delays_ns,8
+rescaler_eco,period_ns,8.696
+rescaler_eco,power_mw,59.3349
+rescaler_eco,setup_slack_ns,0.104089
+rescaler_eco,synth_cells,142879
+rescaler_eco,timed_endpoints,33597
+rescaler_eco,wire_length_um,5.48975e+06

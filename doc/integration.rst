@@ -3,8 +3,10 @@ Rescaler integration notes
 
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
 document states what the chip must provide and respect around it in each slot. Ports and registers are in the
-Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from run 41 of
-the run table, the layout of release 1.1, unless another run is named. Release 1.0 (run 35) has the same outline,
+Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from release 1.2,
+the metal-only ECO of release 1.1 (run 43 of the run table), unless another run is named. Release 1.2 differs
+from release 1.1 (run 41) in the wiring of one net only, and its timing figures equal release 1.1's to the
+picosecond. Release 1.0 (run 35) has the same outline,
 pins, supply straps and port budgets; it drew 59.8 mW on the same workload, with 1.87 mV of drop on ``VDD`` and
 1.43 mV on ``VSS``.
 
@@ -37,9 +39,9 @@ rectangles, which counts bends twice and so overstates the area a little). No in
 the block, so a long chip-level wire to an input needs its own diode or a layer jump near the pin, as the chip's
 antenna repair decides. The block's own antenna check passed on its wiring alone; a chip wire that joins a pin on
 the same metal adds to that pin's partial area. A stricter copy of the kit's antenna deck, which counts a driver
-only at the layers where it is already joined, finds one gate inside the block at a cumulative ratio of 200.44
-against 200 (the gate of ``fanout15011``, whose driver joins it through Metal4; see the run record Antenna probe
-of release 1.1); the kit's deck as shipped and the block's sign-off pass it.
+only at the layers where it is already joined, finds no gate over the limit in release 1.2. In release 1.1 it
+found one, the gate of ``fanout15011`` at a cumulative ratio of 200.44 against 200, which release 1.2 mends
+with a Metal4 jumper on that net alone (run records Antenna probe of release 1.1 and Antenna jumper).
 
 Power
 -----
@@ -142,15 +144,16 @@ Chain   Input             Output             Clock         Length (flops)
 Hand-off views
 --------------
 
-``make views`` writes the views below from the final routed database into ``build/rescaler/views``, with a
-manifest of their sizes and SHA-256 sums. Each timing view and each SPEF is written in a session that loads only
+``make views`` writes the views below from release 1.2's routed database into ``build/rescaler_eco/views``,
+with a manifest of their sizes and SHA-256 sums. Each timing view and each SPEF is written in a session that loads only
 its own corner, so that the fast view never takes the slow corner's clock-to-output.
 
 =================================  ==========================================================================
 View                               Contents
 =================================  ==========================================================================
 ``rescaler.gds``                   the layout, streamed from the final database with the kit's cell and SRAM
-                                   layouts merged in
+                                   layouts merged in, and written without dates so that its SHA-256 follows
+                                   the layout alone
 ``rescaler.lef``                   outline, pins with their antenna figures, TopMetal1 supply pins and
                                    obstructions for the chip's placement and routing
 ``rescaler.slow.lib``,             timing of the ports at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
@@ -165,9 +168,11 @@ View                               Contents
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
 
-The GDS of release 1.1 has no marker under the kit's main DRC rules (sign-off of run 41) nor under its extra
-rules (the maximal deck and the main-rule parts, in one run of 6 h 09 min; run record Extra DRC rules), with the
-SRAMs checked as black boxes and density not checked in either.
+The GDS of release 1.2 has no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean.
+The kit's extra DRC rules were started on it and had given no result when it was
+released. The GDS of release 1.1 has no marker under the main rules (run 41) nor under the extra rules (the
+maximal deck and the main-rule parts, in one run of 6 h 09 min; run record Extra DRC rules). The SRAMs were
+checked as black boxes and density was not checked in any of these runs.
 
 The abstract and the timing views are checked by ``make views``: the abstract against the GDS (size, pin edges
 and layers, supply pins, obstructions over all drawn metal, nothing on TopMetal2, a gate area on every input pin

@@ -60,6 +60,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 39   9c0dba6      sign-off   +0.071       0.0       +0.029        --            0         2     1.546         Clock leaves and channel mouths
 41   802c8b0      eco        +0.104       0.0       +0.029        --            0         2     --            Render branch root delay
 41   802c8b0      sign-off   +0.104       0.0       +0.029        --            0         2     1.546         Render branch root delay
+42   be38b1b      sign-off   +0.104       0.0       +0.029        --            0         2     1.546         Antenna jumper
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -93,3 +94,8 @@ render branch at its root) and what follows. It is the first run whose sign-off 
 
 The antenna probe of release 1.1's GDS, with a stricter copy of the kit's antenna deck, is recorded in
 ``runs/r21_antenna_probe.rst``.
+
+Run 42 is release 1.2: the metal-only ECO on release 1.1's final database, judged by ``make signoff
+SIGNOFF_FLAGS=--release`` with the ECO's own configuration in a clean clone beside the locked limits, at 8 jobs.
+Its build folder began with release 1.1's files, and make ran the antenna probe of release 1.1's GDS, the ECO
+stage and the ECO's GDS (``runs/r22_antenna_jumper.rst``).

@@ -50,3 +50,9 @@ Release 1.1's GDS therefore has no marker in any of the 272 rule categories of t
 main-rule parts run alongside it (9 well, 41 front-end and 540 back-end categories, each report read: 0 items).
 The SRAMs were checked as black boxes and density was not checked, as in the main sign-off runs. This is the
 extra-rule result on record for release 1.1. Release 1.0's GDS has none.
+
+Release 1.2's GDS (the ECO's layout, written without dates, SHA-256 a11633af...) was given the ECO's extra-rule
+configuration, ``signoff run signoff/rescaler_eco_extra_rules.toml --only drc -j 1 --out
+build/signoff_extra12``, at 23:54 on 2026-12-27, in a clone whose ``build/rescaler_eco`` held the ECO stage's
+output of its development build. Run 42's clone later rebuilt the same GDS, byte for byte, from committed files.
+It had not ended when release 1.2 was tagged, and no result is on record for it yet.

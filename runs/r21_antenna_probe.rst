@@ -34,3 +34,6 @@ kit's ``antenna.drc`` with ``-rd input=``, ``topcell=rescaler`` and ``report=``,
 core): 0 markers in its 31 rule categories, so it passes the gate above, as the notes lead one to expect.
 
 The probe was not run on earlier layouts.
+
+Release 1.2 mends the marker with a Metal4 jumper on ``net15013`` alone (``runs/r22_antenna_jumper.rst``), and
+``make probe-antenna`` on its GDS finds no marker.

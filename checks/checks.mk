@@ -63,8 +63,8 @@ check-clocks-bad:
 		tail -n 30 $(CHECK_OUT)/clock_report_unbuilt.log; echo "the clock report failed for another reason"; exit 1; \
 	fi
 
-# sequential equivalence proof of mutant 3 of the sign-off's draw, the stand-in for the tool's proof of it
-# (signoff/pending); it must reject a mutant that changes an output
+# sequential equivalence proof of mutant 3 of the sign-off's draw, release 1.1's stand-in for the tool's proof of it,
+# which release 1.2's bench no longer needs; it must reject a mutant that changes an output
 check-mutant-proof:
 	@mkdir -p $(CHECK_OUT)
 	@log=$(CHECK_OUT)/mutant_proof.log; \

@@ -1,14 +1,13 @@
 Rescaler integration notes
 ==========================
 
-The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This
-document states what the chip must provide and respect around it in each slot. Ports and registers are in the
-Rescaler interface document, and the banking in the Rescaler memory map document. Figures are from release 1.2,
-the metal-only ECO of release 1.1 (run 43 of the run table), unless another run is named. Release 1.2 differs
-from release 1.1 (run 41) in the wiring of one net only, and its timing figures equal release 1.1's to the
-picosecond. Release 1.0 (run 35) has the same outline,
-pins, supply straps and port budgets; it drew 59.8 mW on the same workload, with 1.87 mV of drop on ``VDD`` and
-1.43 mV on ``VSS``.
+The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This document
+states what the chip must provide and respect around it in each slot. Ports and registers are in the Rescaler
+interface document, and the banking in the Rescaler memory map document. Figures are from release 1.2, the
+metal-only ECO of release 1.1 (run 42 of the run table), unless another run is named. Release 1.2 differs from
+release 1.1 (run 41) in the wiring of one net only, and its timing figures equal release 1.1's to the picosecond.
+Release 1.0 (run 35) has the same outline, pins, supply straps and port budgets; it drew 59.8 mW on the same
+workload, with 1.87 mV of drop on ``VDD`` and 1.43 mV on ``VSS``.
 
 Outline and pins
 ----------------

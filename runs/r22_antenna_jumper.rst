@@ -93,7 +93,10 @@ during the stage's development, by sign-off's physical and timing checks, with t
 check then failed on a configuration that listed the changed layers under ``layers``, which names the layers
 that must stay as they were. The configuration now lists Metal1, Via1 and Via4 to TopMetal2.
 
-The ECO's GDS in run 42's clone has the SHA-256 a11633af... of the development build's, from the same inputs.
+The ECO's GDS in run 42's clone has the SHA-256 a11633af... of the development build's, from the same inputs. A
+rebuild from an empty build folder (``make eco-metal THREADS=8`` in a clean clone at a4d937f, 10,214 s from
+synthesis to the ECO's GDS, no sign-off) gave release 1.1's final database byte for byte (SHA-256
+ac094507...), the same stage output, and the same GDS (a11633af...).
 The kit's extra DRC rules were started on it at 23:54 on 2026-12-27 (``signoff run
 signoff/rescaler_eco_extra_rules.toml --only drc -j 1``, ``runs/r16_extra_drc.rst``); they had not ended when
 release 1.2 was tagged.

@@ -93,7 +93,9 @@ that the gate reaches 1.9 um of Metal3 until its driver joins it. The router was
 rerouted 95 other nets, most of them clock-tree nets (`runs/r22_antenna_jumper.rst`). The bench change is a patch
 (`eco/rescaler_tb.patch`) that make applies to a copy of the frozen bench, with models of the SRAM and the
 clock gate that carry the checks (`eco/`). The ECO's GDS is written without dates, so a clean rebuild gives the
-same SHA-256 (run 42's clone and the ECO's development build both gave a11633af...).
+same SHA-256. `make eco-metal THREADS=8` in a clean clone at a4d937f with an empty build folder rebuilt release
+1.1's final database byte for byte (SHA-256 ac094507...) and release 1.2's GDS with the SHA-256 of run 42's
+(a11633af...), in 2 h 50 min from synthesis; that rebuild ran no sign-off.
 
 Open:
 - The kit's extra DRC rules on release 1.2's GDS: the run started at 23:54 on 2026-12-27 (`signoff run

@@ -167,11 +167,11 @@ View                               Contents
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
 
-The GDS of release 1.2 has no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean.
-The kit's extra DRC rules were started on it and had given no result when it was
-released. The GDS of release 1.1 has no marker under the main rules (run 41) nor under the extra rules (the
-maximal deck and the main-rule parts, in one run of 6 h 09 min; run record Extra DRC rules). The SRAMs were
-checked as black boxes and density was not checked in any of these runs.
+The GDS of release 1.2 has no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean. Nor has
+it any under the kit's extra rules (the maximal deck and the main-rule parts, in one run of 6 h 20 min, which ended
+after release 1.2 was tagged). The GDS of release 1.1 has no marker under the main rules (run 41) nor under the
+extra rules (the maximal deck and the main-rule parts, in one run of 6 h 09 min; run record Extra DRC rules). The
+SRAMs were checked as black boxes and density was not checked in any of these runs.
 
 The abstract and the timing views are checked by ``make views``: the abstract against the GDS (size, pin edges
 and layers, supply pins, obstructions over all drawn metal, nothing on TopMetal2, a gate area on every input pin

@@ -55,4 +55,11 @@ Release 1.2's GDS (the ECO's layout, written without dates, SHA-256 a11633af...)
 configuration, ``signoff run signoff/rescaler_eco_extra_rules.toml --only drc -j 1 --out
 build/signoff_extra12``, at 23:54 on 2026-12-27, in a clone whose ``build/rescaler_eco`` held the ECO stage's
 output of its development build. Run 42's clone later rebuilt the same GDS, byte for byte, from committed files.
-It had not ended when release 1.2 was tagged, and no result is on record for it yet.
+Its well part ran first (23:59 to 00:07), the maximal deck from 00:08 to 05:54, and the front-end and back-end
+parts after it, so it ended after release 1.2 was tagged (6 h 20 min in all)::
+
+    PASS  drc          3 of 3 items passed, 22772 s
+
+The maximal deck's report has 0 items in its 272 rule categories, and the well, front-end and back-end reports
+have none either. The SRAMs were checked as black boxes and density was not checked, as in the main sign-off.
+This is the extra-rule result on record for release 1.2.

@@ -98,5 +98,5 @@ rebuild from an empty build folder (``make eco-metal THREADS=8`` in a clean clon
 synthesis to the ECO's GDS, no sign-off) gave release 1.1's final database byte for byte (SHA-256
 ac094507...), the same stage output, and the same GDS (a11633af...).
 The kit's extra DRC rules were started on it at 23:54 on 2026-12-27 (``signoff run
-signoff/rescaler_eco_extra_rules.toml --only drc -j 1``, ``runs/r16_extra_drc.rst``); they had not ended when
-release 1.2 was tagged.
+signoff/rescaler_eco_extra_rules.toml --only drc -j 1``, ``runs/r16_extra_drc.rst``); they ended after release 1.2
+was tagged, with no marker ("PASS drc 3 of 3 items passed", 6 h 20 min).

@@ -19,10 +19,9 @@ Run 42, `make signoff SIGNOFF_FLAGS=--release` in a clean clone beside the locke
 gave **"SIGNOFF PASS rescaler_eco: 31 passed; not applicable: rebuilt, levels, faults"**, and every own check
 passed, each with its bad input. It is both the `make signoff` of the ECO's configuration from a clean clone and
 release 1.2's release-bar run. **The block is signed off at release 1.2.** The kit's extra DRC rules, which the
-release bars leave out at this size, were started on release 1.2's GDS at 23:54 on 2026-12-27 and take about six
-hours on one core; no result was in when release 1.2 was tagged (see Status). On release 1.1's GDS, which differs
-by one net's jumper, they found no marker ("PASS drc 3 of 3 items passed", one core, 6 h 09 min;
-`runs/r16_extra_drc.rst`).
+release bars leave out at this size, found no marker on release 1.2's GDS ("PASS drc 3 of 3 items passed", one
+core, 6 h 20 min, started at 23:54 on 2026-12-27 and ended after release 1.2 was tagged; `runs/r16_extra_drc.rst`),
+nor on release 1.1's ("PASS drc 3 of 3 items passed", one core, 6 h 09 min; `runs/r16_extra_drc.rst`).
 
 Release 1.1 (tag `v1.1`, run 41's layout) was signed off by its own configuration, `signoff/rescaler.toml`,
 whose release-bar run (commit b09f45f, `--release`, 4 jobs) gave "SIGNOFF PASS rescaler: 30 passed; not
@@ -61,7 +60,7 @@ of both configurations' record runs (release 1.1: b09f45f; release 1.2: 54242eb)
 | Metal-only change against release 1.1's final database | ports, netlist, logic, clock tree, placement, base layers, pins, pin order and outline kept; Metal1, Via1 and Via4 up kept | frozen 17 of 17 items; cells added, removed, resized and moved 0 (goals 0); nets rerouted 1 (goal <= 1) | 1.2, `rescaler_eco`, run 42 |
 | Scan shift through every chain (own check) | all eight chains | pass, and the check rejects its bad input | 1.2, own check, run 42 |
 | Four-state reset simulation (own check) | no unknown control output | pass | 1.2, own check, run 42 |
-| DRC, IHP extra rules | no marker | release 1.2: started on one core at 23:54 on 2026-12-27, no result when this was written; release 1.1: 0 markers (maximal deck, 272 rule categories, and the main-rule parts; 6 h 09 min on one core) | `signoff run signoff/rescaler_eco_extra_rules.toml --only drc -j 1` (1.2) and `signoff/rescaler_extra_rules.toml` (1.1), `runs/r16_extra_drc.rst` |
+| DRC, IHP extra rules | no marker | release 1.2: 0 markers (maximal deck, 272 rule categories, and the main-rule parts; 6 h 20 min on one core, ended after the tag); release 1.1: 0 markers (maximal deck, 272 rule categories, and the main-rule parts; 6 h 09 min on one core) | `signoff run signoff/rescaler_eco_extra_rules.toml --only drc -j 1` (1.2) and `signoff/rescaler_extra_rules.toml` (1.1), `runs/r16_extra_drc.rst` |
 | DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers (main rules); LVS 10 of 10 items | 1.2, `rescaler_eco`, run 42 |
 | Antennas, routing checker | none | none | 1.2, `rescaler_eco`, run 42 |
 | Antennas, probe with a stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | release 1.2: no marker (0 markers in 0 report items, 25 min on one core); release 1.1: one gate at 200.44 (`runs/r21_antenna_probe.rst`) | `make probe-antenna` on release 1.2's GDS, run 42's clone |
@@ -84,7 +83,7 @@ configuration; release 1.2 (tag `v1.2`), the metal-only ECO that mends the anten
 by `make signoff` from a clean clone in run 42 with every own check passing; the mutants bar, reached by tests
 since release 1.2's bench checks the banks' reads and the render clock, so the tool's proof of mutant 3 no
 longer decides it; the hand-off views of release 1.2 with their manifest and their own checks; the integration
-notes; the kit's extra DRC rules on release 1.1's GDS, with no marker.
+notes; the kit's extra DRC rules on the GDS of releases 1.1 and 1.2, with no marker.
 
 Release 1.2 keeps release 1.1's RTL, scripts and flow unchanged, so make rebuilds release 1.1's database first.
 The ECO stage (`eco/antenna_jumper.py`) reads the antenna probe's markers of release 1.1's GDS, finds the gate
@@ -98,10 +97,6 @@ same SHA-256. `make eco-metal THREADS=8` in a clean clone at a4d937f with an emp
 (a11633af...), in 2 h 50 min from synthesis; that rebuild ran no sign-off.
 
 Open:
-- The kit's extra DRC rules on release 1.2's GDS: the run started at 23:54 on 2026-12-27 (`signoff run
-  signoff/rescaler_eco_extra_rules.toml --only drc -j 1`, about six hours on one core) had not ended when release
-  1.2 was tagged, so no extra-rule result is on record for release 1.2 yet. Release 1.2's main-rule DRC in run 42
-  has no marker, and release 1.1's GDS had none under the extra rules.
 - The mutant 3 proof's stand-in, `make check-mutant-proof`, still does not decide (PROOF UNDECIDED at commit
   fb48bcf). It is no longer needed, since release 1.2's bench catches mutant 3, and is kept as it was.
 - Release 1.1's own configuration, `signoff/rescaler.toml`, keeps release 1.1's bench, which reaches the mutants

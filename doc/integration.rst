@@ -167,6 +167,11 @@ View                               Contents
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
 
+Release 1.2's LEF, Liberty views, netlists and SDC views have the SHA-256 sums of release 1.1's. Its SPEFs
+differ from release 1.1's in ``net15013`` and the coupling of its neighbours, and its GDS is release 1.2's own
+(SHA-256 a11633af...). The sums from ``make views`` in run 42's clone (commit be38b1b) are kept in
+``runs/views_manifest.txt``.
+
 The GDS of release 1.2 has no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean. Nor has
 it any under the kit's extra rules (the maximal deck and the main-rule parts, in one run of 6 h 20 min, which ended
 after release 1.2 was tagged). The GDS of release 1.1 has no marker under the main rules (run 41) nor under the

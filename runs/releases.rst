@@ -1,0 +1,104 @@
+Releases
+========
+
+The rescaler has had three releases of the same outline, pins and supply straps. Releases 1.0 and 1.1 are
+layouts of the full flow, judged by ``signoff/rescaler.toml``. Release 1.2 is a metal-only ECO on release 1.1's
+routed database, judged by its own configuration, ``signoff/rescaler_eco.toml``. Releases 1.1 and 1.2 are signed
+off, and release 1.0 is not. Run numbers are those of the run table.
+
+=============================================  ======================  ======================  ======================
+Figure                                         Release 1.0             Release 1.1             Release 1.2
+=============================================  ======================  ======================  ======================
+Layout (run, commit)                           run 35, 8e87ea1         run 41, 802c8b0         run 42, be38b1b
+Release-bar run (commit, jobs)                 84e4639, 7              b09f45f, 4              be38b1b, 8
+Sign-off verdict                               SIGNOFF FAIL            SIGNOFF PASS            SIGNOFF PASS
+``clk_core`` setup, slow, extracted            -1.167 ns               +0.104 ns               +0.104 ns
+``clk_core`` skew, own clock report            0.652 ns                0.476 ns                0.476 ns
+Mutants, all draw                              26 of 30                26 or 25 of 30 (a)      30 of 30
+Antenna probe, stricter deck                   not run                 one gate at 200.44      no marker
+Extra DRC rules                                no result               0 markers               0 markers
+=============================================  ======================  ======================  ======================
+
+(a) 26 of 30 in the runs in which the tool proved mutant 3 equivalent, 25 of 30 in the others.
+
+Release 1.2
+-----------
+
+Release 1.2 (tag ``v1.2``) mends the one gate that a stricter copy of the kit's antenna deck found over the limit in release
+1.1. It keeps release 1.1's RTL, scripts and flow, so make rebuilds release 1.1's database first, and it changes
+no cell.
+
+The ECO stage (``eco/antenna_jumper.py``, ``make eco-metal``) reads the antenna probe's markers of release 1.1's
+GDS and finds the gate and its net by query. It lifts the Via2 that joined the gate to a 177 um Metal3 run onto a
+Metal4 jumper on that net alone, which leaves the gate 1.9 um of Metal3 until its driver joins it. The router was
+tried first and rejected, because it rerouted 95 other nets, most of them clock-tree nets. The ECO's GDS is
+written without dates, so a clean rebuild gives the same SHA-256. The stage is described in the run record
+Antenna jumper: the metal-only ECO of release 1.2.
+
+The bench is release 1.1's frozen bench with a patch (``eco/rescaler_tb.patch``), which make applies to a copy.
+Models of the SRAM and the clock gate in ``eco/`` carry its checks of each bank's reads and of the render clock,
+and each check fails on the mutants that break it. These checks catch the mutants that release 1.1's bench left
+to the tool's proof (run record Mutant survivors, section Release 1.2's bench), so the proof of mutant 3 no
+longer decides the mutants bar.
+
+``make signoff`` runs the ECO's configuration, which includes the same locked limits as release 1.1's and a
+``[frozen]`` table against release 1.1's final database. Run 42 was ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone beside the locked limits at commit be38b1b, at 8 jobs. Its build folder began with release 1.1's
+files (the same stage inputs up to the final database), and make ran the antenna probe of release 1.1's GDS, the
+ECO stage and the ECO's GDS. It is both the ``make signoff`` of the ECO's configuration from a clean clone and
+release 1.2's release-bar run::
+
+    SIGNOFF PASS rescaler_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed, each with its bad input. Release 1.2 differs from release 1.1 by one net's wire, and
+every timing, power and drop figure of run 42 equals run 41's. The record run of the ECO's configuration, at
+commit 54242eb, wrote release 1.2's rows of ``runs/signoff.csv``. ``make probe-antenna`` in run 42's clone found
+no marker on release 1.2's GDS. The hand-off views were rebuilt from its database, and how they compare with
+release 1.1's is given in Rescaler integration notes, section Hand-off views.
+
+``make eco-metal THREADS=8`` in a clean clone at a4d937f, with an empty build folder, rebuilt release 1.1's final
+database byte for byte (SHA-256 ac094507...) and release 1.2's GDS with the SHA-256 of run 42's (a11633af...),
+in 2 h 50 min from synthesis. That rebuild ran no sign-off.
+
+The kit's extra DRC rules, which the release bars leave out at this size, found no marker on release 1.2's GDS.
+``signoff run signoff/rescaler_eco_extra_rules.toml --only drc -j 1`` started at 23:54 on 2026-12-27, ran 6 h 20
+min on one core and ended after release 1.2 was tagged, with "PASS drc 3 of 3 items passed". The maximal deck's
+272 rule categories and the main-rule parts have 0 items (run record Extra DRC rules).
+
+Release 1.1
+-----------
+
+Release 1.1 (tag ``v1.1``) is run 41's layout. Run 39 (commit 9c0dba6) met every sign-off limit with a setup slack of +0.071
+ns, but the own clock report's ``clk_core`` skew was 0.605 ns against 0.60 ns (run record Clock leaves and
+channel mouths). Run 41 (commit 802c8b0) delays the render branch of ``clk_core`` at its root with one
+sg13g2_buf_1 in the ECO stage, which brought the skew to 0.476 ns and the setup slack to +0.104 ns (run record
+Render branch root delay).
+
+The release-bar run of ``signoff/rescaler.toml`` on run 41's layout (commit b09f45f, ``--release``, 4 jobs)
+gave::
+
+    SIGNOFF PASS rescaler: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record run at the same commit wrote release 1.1's rows of ``runs/signoff.csv``. That configuration still
+runs on release 1.1's database, which make rebuilds unchanged. Its bench reaches the mutants bar only when the
+tool's proof of mutant 3 ends in time, which it did in some runs and not in others (run record Mutant survivors).
+
+The stricter copy of the kit's antenna deck found one gate over the limit on release 1.1's GDS, the gate of
+``fanout15011`` at a cumulative ratio of 200.44 against 200 (run record Antenna probe of release 1.1). The
+kit's extra DRC rules gave "PASS drc 3 of 3 items passed" on the same GDS in 6 h 09 min on one core, with no
+marker in the maximal deck's 272 rule categories nor in the main-rule parts (run record Extra DRC rules).
+
+Release 1.0
+-----------
+
+Release 1.0 is run 35's layout, ``make signoff`` from a clean clone beside the locked limits, built from an
+empty build folder and continued to commit 8e87ea1 (run record Run 35 sign-off). Its release-bar run at 84e4639,
+at 7 jobs, passed the record check and gave::
+
+    SIGNOFF FAIL rescaler (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, rebuilt,
+    levels, faults
+
+Setup missed on one of 16,721 endpoints, an SRAM read of bank 7, by 1.167 ns. The clock-pin slew at the typical
+corner was 281.22 ps on 23 of 8,051 pins against 150 ps, and the own clock report's ``clk_core`` skew was 0.652
+ns (run 23 at commit 40a990f had 0.969 ns). The kit's extra DRC rules were started twice on release 1.0's GDS and
+never ended, so no extra-rule result is on record for it.

@@ -299,7 +299,7 @@ include checks/checks.mk
 
 # continuous integration: the bench with release 1.2's checks, its mutants, the flow through global placement on
 # the designed floorplan, the early sign-off of that database, and the floorplan and constraint checks with their
-# bad inputs
+# bad inputs, and the project's SRAM and clock gate models against the kit's
 FUNCTION_JOBS ?= 4
 ci: $(ECO_BENCH)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/ci/function
@@ -310,7 +310,8 @@ ci: $(ECO_BENCH)/design.json
 	$(MAKE) check-constraints CHECK_STAGE=global_place
 	$(MAKE) check-constraints-bad CHECK_STAGE=global_place
 	$(MAKE) check-reset-x check-reset-x-bad check-topmetal2-bad
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) check-models check-models-bad
+	@echo "ci: 12 passed, 0 failed"
 
 # four-state reset simulation of the synthesized netlist: no control output is unknown after reset
 check-reset-x: $(BUILD)/synth.v

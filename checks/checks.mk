@@ -4,7 +4,8 @@ CHECK_SPEF ?=
 UNBUILT_DATABASE ?= $(BUILD)/place.odb
 BROKEN_CHAIN ?= 3
 
-.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad check-mutant-proof check-mutant-proof-bad probe-antenna
+.PHONY: check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad check-mutant-proof check-mutant-proof-bad probe-antenna \
+	check-models check-models-bad
 
 # a check judges the database as it stands, and builds none
 scan_shift = OPENROAD="$(OPENROAD)" THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) checks/scan_shift.sh
@@ -89,3 +90,26 @@ check-mutant-proof-bad:
 # lists each marker with its cumulative ratio and fails only when the deck cannot run (about 40 minutes on one core)
 probe-antenna: $(RELEASE)/final.gds
 	scripts/antenna_probe.sh $(RELEASE)/final.gds $(BLOCK) $(CHECK_OUT)/antenna_probe
+
+# the project's SRAM and clock gate models (eco/), which the sign-off bench runs in place of the kit's, against the
+# kit's models of the same cells on the same stimulus, cycle by cycle
+check-models:
+	checks/model_agreement.sh good build/checks/models
+
+# the same comparison must reject copies of the models with one fault each, in the SRAM and in the clock gate
+MODEL_FAULTS := bad-write-through bad-bit-mask
+check-models-bad:
+	@mkdir -p build/checks
+	@for case in $(MODEL_FAULTS); do \
+		log=build/checks/models_$$case.log; \
+		if checks/model_agreement.sh $$case build/checks/models_$$case > $$log 2>&1; then \
+			cat $$log; echo "the model comparison accepted the faulty copies of $$case"; exit 1; \
+		elif grep -Eq '^sram: [0-9]+ samples of A_DOUT compared, [1-9][0-9]* differ' $$log \
+			&& grep -Eq '^clock gate: [0-9]+ samples of GCLK compared, [1-9][0-9]* differ' $$log \
+			&& [ "$$(tail -n 1 $$log)" = "MODELS FAIL" ]; then \
+			grep -E '^(fault|sram|clock gate|MODELS)' $$log; \
+			echo "the model comparison rejected the faulty copies of $$case, as it must"; \
+		else \
+			cat $$log; echo "the model comparison failed on $$case without finding the faults"; exit 1; \
+		fi; \
+	done

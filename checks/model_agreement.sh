@@ -1,14 +1,5 @@
 #!/bin/bash
-# agreement of the project's SRAM and clock gate models with the kit's: usage model_agreement.sh CASE WORKDIR
-#   CASE good: eco/sram_model.sv and eco/clock_gate_model.sv as they are
-#   CASE bad-write-through: copies of them with one fault each, which the comparison must reject: the SRAM's
-#              write-through gives the word as it was before the write, and the clock gate's latch is open while
-#              CLK is high
-#   CASE bad-bit-mask: likewise, the SRAM writes the whole word whatever the bit mask, and the clock gate's latch
-#              takes GATE alone, without SCE
-# The kit's models are copied into WORKDIR with their module renamed to kit_*, and both pairs are simulated in
-# Verilator as the sign-off bench builds them (-DFUNCTIONAL, unknown initial values random). Prints a line for each
-# part and MODELS PASS, MODELS FAIL or MODELS UNDECIDED last, and exits 0 only on PASS.
+# usage: model_agreement.sh good|bad-write-through|bad-bit-mask WORKDIR
 set -uo pipefail
 
 case_name=${1:-}

@@ -1,9 +1,7 @@
 `timescale 1ns/1ps
 
-// the project's SRAM and clock gate models (eco/) beside the kit's models of the same cells, renamed kit_*: each
-// pair gets the same stimulus, and their outputs are compared after every clock edge (SRAM) and every quarter of a
-// nanosecond (clock gate). The instance names hold no bank number and no render clock gate path, so the monitors in
-// the project's models stay off. Prints a line for each part and MODELS PASS or MODELS FAIL last.
+// the instance names hold no bank number and no render clock gate path, so the monitors in the project's
+// models stay off
 module model_agreement_tb;
 
   localparam int RANDOM_CYCLES = 6000;

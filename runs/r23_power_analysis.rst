@@ -1,0 +1,183 @@
+Workload power of release 1.2, and the low-power layout
+=======================================================
+
+Release 1.2 draws 59.3 mW on the workload, and the power target of the low-power layout is 52.0 mW at the same
+outline, pins and logic. This record reads where release 1.2's power goes, states the plan that followed, and
+keeps the runs that decided it.
+
+The figures below come from run 42's sign-off (release 1.2, ``signoff/rescaler_eco.toml``): the power check's
+figures in its ``report.json``, its per-instance table ``power/instances.tsv`` and the activity that it
+annotated, ``activity/activity.tcl``. The power check runs the bench's ``+test=workload`` run as
+``design.json`` lists it, over the whole run (945,437.816 ns, no window), in the ``func`` mode at the typical
+corner. The clock network tables were made by ``scripts/clock_power_report.py`` from release 1.2's final DEF
+and those two files.
+
+Breakdown
+---------
+
+=====================  =========  =====================  =========
+Component              mW         Group                  mW
+=====================  =========  =====================  =========
+internal               47.153     clock network          35.536
+switching              12.154     sequential             18.328
+leakage                0.028      combinational          2.743
+                                  macros                 2.728
+total                  59.335     total                  59.335
+=====================  =========  =====================  =========
+
+By cell, 3,233 sg13g2_buf_16 draw 33.945 mW (23.647 internal, 10.293 switching), 7,625 sg13g2_sdfrbpq_1
+16.984 mW and 426 sg13g2_sdfrbpq_2 1.344 mW. Everything else together is under 6 mW, the eight SRAMs 2.728 mW
+of it.
+
+Clock network
+-------------
+
+The tree is made of sg13g2_buf_16 almost throughout. The tree builder reported "Sink buffer is sg13g2_buf_16"
+and "Characterization buffer is sg13g2_buf_16" from the list sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16.
+Tree cells by clock and class (a leaf drives register or macro clock pins, a branch drives tree cells, the root
+delay cells are the ``clk_axi`` balance cells):
+
+=========  ==========  =====  ===========  ============  =========  =====================================
+Clock      Class       Cells  Internal mW  Switching mW  Total mW   Sizes
+=========  ==========  =====  ===========  ============  =========  =====================================
+clk_core   branch      695    5.994        4.145         10.140     buf_16 694, buf_1 1
+clk_core   leaf        1452   11.450       3.739         15.191     buf_16 1376, buf_4 68, buf_8 8
+clk_core   gate        2      0.004        0.000         0.004      slgcp_1 2
+clk_axi    branch      365    0.370        0.155         0.526      buf_16 365
+clk_axi    leaf        542    0.268        0.087         0.356      buf_16 273, buf_4 269
+clk_axi    gate        8      0.007        0.000         0.007      slgcp_1 8
+clk_axi    root delay  6      0.013        0.008         0.021      buf_4 5, dlygate4sd3_1 1
+clk_wr     branch      92     1.353        1.093         2.446      buf_16 92
+clk_wr     leaf        263    3.802        1.061         4.864      buf_16 263
+all                    3425   23.261       10.289        33.555
+=========  ==========  =====  ===========  ============  =========  =====================================
+
+The sign-off group "clock network" (35.536 mW) also counts the clock pins' own nets and the macro clock
+buffers' loads, so it is 2 mW above this sum of tree cells.
+
+An sg13g2_buf_16 that switches at 115 MHz draws 16.6 uW internal, against 8.3 uW for sg13g2_buf_8 (the
+macro clock buffers) and 4.1 uW for sg13g2_buf_4 (the distant-sink buffers), read from the same table. Its input
+is 17.0 fF, against 8.6 fF and 3.7 fF, and a register clock pin is 2.9 fF, so each leaf buffer loaded its branch
+like six registers.
+
+Depth, leaves and wire:
+
+- Tree cells on the path from the port, by level: ``clk_core`` 27 levels (1,599 cells at levels 21 to 27),
+  ``clk_axi`` 20, ``clk_wr`` 7. The tree builder reported 17 to 18 buffers on every path of the
+  ``clk_core`` register tree, from H-tree segments of up to 34 units of 18 um with a buffer every 100 um.
+- Sinks per leaf: ``clk_core`` 1,452 leaves for 5,615 sinks (3.87 a leaf, 152 leaves with one sink),
+  ``clk_axi`` 542 for 1,206 (2.23, 287 with one), ``clk_wr`` 263 for 1,238 (4.71). The limit is 8. The
+  clusters were bounded by their 40 um diameter, not by the fanout.
+- Clock wire: 366 mm in all, Metal2 57 mm, Metal3 95 mm, Metal4 109 mm and Metal5 105 mm. The leaf nets carry
+  166 mm of it, almost all on Metal2 and Metal3.
+- Insertion delay at sign-off's slow corner: mean ``clk_core`` register arrival 3.21 ns (3.006 to 3.482 ns),
+  ``clk_axi`` 3.26 ns, ``clk_wr`` 0.93 ns, skew 0.476 ns (release 1.2's own clock report).
+
+Clock gates
+-----------
+
+Open fraction is the mean clock-pin toggle rate of the registers behind a gate over the clock's rate.
+
+=============================================  =========  =========  ========
+Gate                                           Clock      Registers  Open
+=============================================  =========  =========  ========
+u_render_clock_gate.u_cell                     clk_core   1,910      19.07%
+u_descriptor_commit.u_active_gate.u_cell       clk_core   1,424      0.05%
+u_axi_regfile.g_window[0..7].u_gate.u_cell     clk_axi    133 each   0.06%
+=============================================  =========  =========  ========
+
+So 2,273 ``clk_core`` registers, the eight macros, 142 ``clk_axi`` registers and all 1,238 ``clk_wr``
+registers are clocked on every edge.
+
+Registers clocked without new data
+----------------------------------
+
+The rate of each register group's outputs against its clock, from the annotated activity (clock and Q in
+MHz of full cycles):
+
+===============================================  =====  =======  ======  ========  ========
+Registers                                        Bits   Clock    Q       Q/clock   mW
+===============================================  =====  =======  ======  ========  ========
+u_write_port.storage_q                           1216   100.00   0.061   0.0006    5.215
+read_data                                        512    115.00   0.973   0.0085    2.216
+u_step_generator.horizontal_q                    256    115.00   0.654   0.0057    1.256
+u_step_generator.vertical_q                      256    115.00   0.000   0.0000    1.254
+u_descriptor_commit.next_recip_q                 168    115.00   0.000   0.0000    0.824
+slot                                             155    115.00   0.449   0.0039    0.749
+u_window_aligner.carried_q                       408    21.93    0.369   0.0168    0.398
+===============================================  =====  =======  ======  ========  ========
+
+A register that is clocked at 115 MHz draws about 4.3 uW whatever its data does, so the write FIFO's storage
+alone, which changes during vertical blanking only, draws 5.2 mW and keeps 152 leaves of ``clk_wr`` switching.
+
+The 20 instances with the most power
+------------------------------------
+
+The eight SRAMs (0.341 mW each, almost all internal), then twelve ``clk_core`` tree buffers, all sg13g2_buf_16
+and each 0.046 to 0.077 mW, of which 0.017 to 0.018 mW is internal and the rest the switching of its net:
+``delaybuf_5_clk_core``, ``delaybuf_32_clk_core``, ``delaybuf_4_clk_core``, ``clkbuf_7_87_0_clk_core_regs``,
+``clkbuf_7_14_0_clk_core_regs``, ``clkbuf_7_58_0_clk_core_regs``, ``clkbuf_7_11_0_clk_core_regs``,
+``clkbuf_7_15_0_clk_core_regs``, ``delaybuf_30_clk_core``, ``delaybuf_2_clk_core``,
+``clkbuf_7_126_0_clk_core_regs`` and ``clkbuf_1_1_3_clk_core``. No single instance stands out: the power is
+spread over the thousands of tree cells and registers.
+
+Plan
+----
+
+Estimated savings, from the per-cell figures above:
+
+=====================================================  ============  =============================================
+Lever                                                  Estimate      Taken
+=====================================================  ============  =============================================
+leaf buffers sg13g2_buf_4 in place of sg13g2_buf_16    11.5 mW       yes: 690 full-rate ``clk_core`` and 264
+                                                                     ``clk_wr`` leaf equivalents at 12.5 and
+                                                                     10.9 uW less each
+smaller leaf inputs on the branch nets                 2.0 mW        yes: 13.3 fF less a leaf
+branch buffers sg13g2_buf_8                            3.7 mW        yes: half of the 7.3 mW of branch internal
+fuller leaves and fewer levels                         1 to 2 mW     yes: 60 um clusters, a buffer every 200 um
+register clock gating in the RTL                       up to 10 mW   no: the write FIFO's storage (5.2 mW and its
+                                                                     leaves) and the step tables would need an
+                                                                     RTL change and a new bench
+downsizing off the critical paths                      under 1 mW    no: combinational logic draws 2.7 mW in all
+=====================================================  ============  =============================================
+
+The tree levers need no change to the RTL, the bench or the placement, so the low-power layout starts from
+release 1.1's placement and keeps its logic (``[frozen]`` keep ``logic``). Together they come to about 17 mW,
+which would leave about 42 mW. The clock gating lever is held back for a second attempt, should the tree alone
+fall short.
+
+The risks of a smaller tree are the clock slew at the slow corner (an sg13g2_buf_4 leaf of 8 registers and
+60 um of wire is about 45 fF), the skew against its 0.60 ns limit, hold at the fast corner and the macros'
+clock lead on the SRAM read path, which the tree stage sets as before. A shallower tree also takes less of the
+5% derate: at 3.2 ns of insertion the two clock paths of a register pair that share only the root differ by up
+to 0.32 ns, and at 2.5 ns by 0.25 ns.
+
+Runs
+----
+
+Each run starts from release 1.1's placement (``build/rescaler/place.odb``). Power is the estimate of
+``scripts/power_estimate.tcl`` at the tree stage (placement parasitics and run 42's activity), which read
+59.15 mW on release 1.1's own tree stage and 59.19 mW on release 1.2's final database, where sign-off reports
+59.33 mW. Insertion is the mean ``clk_core`` register arrival and spread its range, both at the slow corner on
+the tree stage's estimates.
+
+======================================  ===========  ===========  ===========
+Figure at the tree stage                release 1.1  run 43       run 44
+======================================  ===========  ===========  ===========
+leaf / branch buffer                    buf_16       buf_4/buf_8  buf_4/buf_8
+cluster diameter / buffer distance      40 / 100     40 / 100     60 / 200
+leaf nets                               1,835        1,835        1,434
+buffers on a ``clk_core`` path          16 to 17     16 to 17     11 to 12
+total power (mW)                        59.15        41.94        39.22
+clock network (mW)                      33.59        17.04        14.69
+sequential (mW)                         18.35        18.22        18.15
+``clk_core`` insertion (ns)             3.446        3.850        2.972
+``clk_core`` spread (ns)                0.420        0.611        0.513
+setup WNS / TNS, slow (ns)              -0.231/-0.5  -0.531/-1.8  -0.139/-0.3
+hold WNS, fast (ns)                     +0.050       +0.050       +0.050
+======================================  ===========  ===========  ===========
+
+Run 43 changed the sizes alone: the power fell by 17.2 mW, but sg13g2_buf_8 is slower than sg13g2_buf_16 on
+the same 100 um segments, so the insertion grew by 0.4 ns and the spread passed the skew limit. Run 44 also took
+fuller clusters and a buffer every 200 um, which cut a third of the levels: the insertion fell 0.47 ns below
+release 1.1's and the setup miss at this stage shrank. Run 44's settings were taken.

@@ -201,10 +201,12 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 include eco/eco.mk
+include flow/rescaler_low_power/flow.mk
 
 # hand-off views: abstract, timing models and parasitics, one corner a session, then the constraints of each mode
-# release 1.2's views come from the ECO's database
-RELEASE := $(ECO)
+# the release that views, sign-off and the own checks judge: low_power is release 1.3's layout, eco release 1.2's
+RELEASE_VARIANT ?= low_power
+RELEASE := build/$(BLOCK)_$(RELEASE_VARIANT)
 VIEWS := $(RELEASE)/views
 VIEW_CHECKS := $(RELEASE)/view_checks
 VIEW_CORNERS := slow typical fast
@@ -272,19 +274,19 @@ check-feed-points: $(BUILD)/floorplan.odb
 	@cmp $(BUILD)/$(BLOCK).power.toml signoff/$(BLOCK).power.toml \
 		|| { echo "signoff/$(BLOCK).power.toml is stale: regenerate it with scripts/feed_points.tcl"; exit 1; }
 
-# the whole sign-off of the released layout, release 1.2's ECO, then the project's own checks on it; every part
-# runs, and any failure fails. Release 1.1's own configuration runs on its database as
+# the whole sign-off of the release, then the project's own checks on it; every part runs, and any failure fails.
+# RELEASE_VARIANT=eco judges release 1.2. Release 1.1's own configuration runs on its database as
 # signoff run signoff/$(BLOCK).toml.
 OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 check-topmetal2-bad \
 	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
+SIGNOFF_CONFIG := signoff/$(BLOCK)_$(RELEASE_VARIANT).toml
 signoff: $(RELEASE)/final.gds $(ECO_BENCH)/design.json
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_$(RELEASE_VARIANT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RELEASE)/final.odb \
-			CHECK_SPEF=build/signoff/$(BLOCK)_eco/parasitics/slow_1p08V_125C.spef > $(RELEASE)/$$check.log 2>&1; then \
+			CHECK_SPEF=build/signoff/$(BLOCK)_$(RELEASE_VARIANT)/parasitics/slow_1p08V_125C.spef > $(RELEASE)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
 			tail -n 5 $(RELEASE)/$$check.log; echo "$$check: FAIL"; status=1; \

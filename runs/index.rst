@@ -61,6 +61,10 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 41   802c8b0      eco        +0.104       0.0       +0.029        --            0         2     --            Render branch root delay
 41   802c8b0      sign-off   +0.104       0.0       +0.029        --            0         2     1.546         Render branch root delay
 42   be38b1b      sign-off   +0.104       0.0       +0.029        --            0         2     1.546         Antenna jumper
+43   (g)          cts        -0.531       -1.8      +0.050        --            --        2     --            Low-power layout
+44   (g)          cts        -0.139       -0.3      +0.050        --            --        2     --            Low-power layout
+45   2367a75      cts        -0.139       -0.3      +0.050        --            --        2     --            Low-power layout
+45   2367a75      global rt  -0.239       -1.5      +0.049        0             --        2     1.436         Low-power layout
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -69,6 +73,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 (d) on run 29's ECO database, in which 22 new nets had no wire (see the record).
 (e) with Metal3's global-route adjustment at 0.20 (run 37) and 0.10 (run 38); the flow took 0.20 at d06ca30.
 (f) a branch commit, not on main: the grid change at the channel mouths, which the flow did not take.
+(g) tree settings tried in the working folder before commit 2367a75, which took run 44's.
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
@@ -99,3 +104,8 @@ Run 42 is release 1.2: the metal-only ECO on release 1.1's final database, judge
 SIGNOFF_FLAGS=--release`` with the ECO's own configuration in a clean clone beside the locked limits, at 8 jobs.
 Its build folder began with release 1.1's files, and make ran the antenna probe of release 1.1's GDS, the ECO
 stage and the ECO's GDS (``runs/r22_antenna_jumper.rst``).
+
+Runs 43 to 45 are the low-power layout, each from release 1.1's placement (``runs/r23_power_analysis.rst``). Run
+43 is the tree stage with the smaller buffers alone, at 8 threads, and run 44 with fuller clusters and fewer
+levels as well, at 4 threads. Run 45 is the committed flow in the working folder, whose tree stage (8 threads)
+is the same file as run 44's, and whose later stages run at the flow's pinned 7 threads.

@@ -181,3 +181,48 @@ Run 43 changed the sizes alone: the power fell by 17.2 mW, but sg13g2_buf_8 is s
 the same 100 um segments, so the insertion grew by 0.4 ns and the spread passed the skew limit. Run 44 also took
 fuller clusters and a buffer every 200 um, which cut a third of the levels: the insertion fell 0.47 ns below
 release 1.1's and the setup miss at this stage shrank. Run 44's settings were taken.
+
+Review of the plan
+------------------
+
+The plan was read against the requirements and the specification for failures of the new clock structure.
+The findings, each with its failing case, fix and covering check, are rows 27 to 37 of the Rescaler design
+review. Two of them changed what is measured here. The offsets of the gated branches were read at the tree
+stage (slow corner, the mean of each branch's registers):
+
+========================================  ===========  ===========
+Branch of ``clk_core``                    release 1.1  run 44
+========================================  ===========  ===========
+render gate, 1,910 registers              3.366        2.888
+descriptor gate, 1,424 registers          3.428        2.959
+ungated, 2,273 registers                  3.524        3.050
+========================================  ===========  ===========
+
+The render branch leads the ungated registers by 0.162 ns (release 1.1: 0.158 ns), so the ECO stage's
+sg13g2_buf_1 at its root applies to the new tree as it did to release 1.1's. The plan's derate figure was
+optimistic: the tree reached 2.97 ns, not 2.5 ns, so the read path's clock derate stays at about 0.3 ns.
+
+Run 45
+------
+
+Run 45 is the committed flow (commit 2367a75) in the working folder. Its tree stage is the same file as run
+44's, although run 44 ran at 4 threads and run 45 at 8. Global routing, at the flow's pinned 7 threads, left no
+overflow. Figures at the global-route stage, after its repair, against release 1.1's (run 39):
+
+======================================  ===========  ===========
+Figure at global route                  release 1.1  run 45
+======================================  ===========  ===========
+total power, estimate (mW)              59.19        39.26
+clock network, estimate (mW)            33.59        14.69
+sequential, estimate (mW)               18.35        18.15
+setup WNS / TNS, slow (ns)              -0.034/-0.2  -0.239/-1.5
+failing setup endpoints                 15           22
+hold WNS, fast (ns)                     +0.014       +0.049
+``clk_core`` mean / spread, slow (ns)   3.385/0.639  2.828/0.617
+``clk_axi`` mean / spread, slow (ns)    3.529/0.254  2.897/0.265
+``clk_wr`` mean / spread, slow (ns)     1.008/0.138  0.915/0.042
+cell area (um2)                         1,542,953    1,435,709
+======================================  ===========  ===========
+
+The setup miss before routing is 0.2 ns larger than release 1.1's, which its ECO stage closed on extracted
+routes (+0.104 ns at sign-off). Detailed routing was started on these figures.

@@ -82,11 +82,13 @@ Open at release 1.2:
 | Command | What it does |
 |---|---|
 | `make`, or `make synth` to `make gds` (`floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`) | the flow through placement or to the named stage under build/rescaler, each stage redone only when its inputs' content changes |
-| `make ci` | the test command: release 1.2's bench, coverage and mutants, the flow through global placement, early sign-off, floorplan and constraint checks |
+| `make ci` | the test command: release 1.2's bench, coverage and mutants, the flow through global placement, early sign-off, floorplan and constraint checks, and the model agreement check |
+| `make low-power-cts` to `make low-power-gds` (`low-power-global-route`, `low-power-route`, `low-power-final`) | the low-power layout from release 1.1's placement under build/rescaler_low_power, at its own pinned 7 threads |
 | `make eco-metal`, `make eco-bench` | release 1.2's ECO stage and patched bench under build/rescaler_eco |
-| `make signoff` | rebuilds up to release 1.2's GDS, then runs `signoff run signoff/rescaler_eco.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points) |
-| `make views` | release 1.2's hand-off views and manifest, then `make check-views check-views-bad` |
-| `make probe-antenna` | the stricter antenna deck on release 1.2's GDS (about 40 minutes on one core) |
+| `make signoff` | rebuilds up to the low-power layout's GDS, then runs `signoff run signoff/rescaler_low_power.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points); `RELEASE_VARIANT=eco` does the same for release 1.2 with `signoff/rescaler_eco.toml` |
+| `make views` | the hand-off views and manifest of the low-power layout (release 1.2's with `RELEASE_VARIANT=eco`), then `make check-views check-views-bad` |
+| `make probe-antenna` | the stricter antenna deck on the same release's GDS (about 40 minutes on one core) |
+| `make check-models`, `make check-models-bad` | the project's SRAM and clock gate models against the kit's models of the same cells on the same stimulus, cycle by cycle, and the same comparison on faulty copies, which it must reject |
 | `make congestion`, `make check-floorplan`, `make check-constraints` | trial global route, floorplan, scan and constraint checks of the placed database |
 | `make check-mutant-proof`, `make check-mutant-proof-bad` | the stand-in for mutant 3's proof and its bad case (about 35 and 3 minutes) |
 | `make eco-bench` and `signoff run signoff/rescaler_eco.toml --only lock,design,bench` | release 1.2's bench on the RTL |
@@ -105,7 +107,7 @@ which installs the Debian packages it needs, checks for the rest and runs `make 
 - `eco/`: release 1.2's ECO stage, GDS writer, bench patch and checking models
 - `doc/`: specification, interface, memory map, design review, integration notes
 - `constraints/`: SDC for the `func` and `shift` modes and the flow
-- `flow/`: the Tcl flow on Yosys and OpenROAD, with the block's files in `flow/rescaler/`
+- `flow/`: the Tcl flow on Yosys and OpenROAD, with the block's files in `flow/rescaler/` and the low-power layout's in `flow/rescaler_low_power/`
 - `scripts/`, `checks/`: own checks, antenna probe, GDS, picture and manifest scripts
 - `signoff/`: sign-off configurations, locked limits, feed points and pending list
 - `runs/`: run table, run records, releases, pictures and recorded figures

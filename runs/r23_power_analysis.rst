@@ -226,3 +226,66 @@ cell area (um2)                         1,542,953    1,435,709
 
 The setup miss before routing is 0.2 ns larger than release 1.1's, which its ECO stage closed on extracted
 routes (+0.104 ns at sign-off). Detailed routing was started on these figures.
+
+Detailed routing and the ECO stage, run 45 continued
+----------------------------------------------------
+
+Detailed routing of run 45 took 3,920 s at 7 threads and ended with no DRC marker and no antenna violation.
+On the route stage's own extraction setup was +0.280 ns and hold -0.008 ns at one endpoint.
+
+The ECO stage delays the render branch at its root, as in release 1.1. With one sg13g2_buf_1 there, the
+``clk_core`` arrivals still spread over 0.652 ns on the extracted routes, above the 0.60 ns skew target: the
+render branch reached its registers 0.31 ns before the ungated ones. The stage now puts two sg13g2_buf_1 in
+series at that root (commit 36e3f14). With them it added 30 cells, resized 6 and left no routing marker. On
+its own extraction:
+
+======================================  ===========  ===========
+Figure after routing                    route stage  ECO stage
+======================================  ===========  ===========
+setup WNS, slow (ns)                    +0.280       +0.154
+hold WNS, fast (ns)                     -0.008       +0.023
+======================================  ===========  ===========
+
+``make check-clocks`` on the ECO stage's database (slow corner, extracted): ``clk_core`` arrivals 2.442 to
+2.925 ns (mean 2.706, skew 0.483), ``clk_axi`` 2.564 to 2.847 ns (mean 2.652, skew 0.284), ``clk_wr`` 0.779 to
+0.818 ns (mean 0.801, skew 0.040), the SRAM clock pins 1.553 to 2.138 ns, and a utilization of 0.623, which
+passes every own clock target.
+
+Rebuild of releases 1.1 and 1.2, run 46
+---------------------------------------
+
+Run 46 is ``make eco-metal THREADS=8`` in a clean clone of commit 2367a75 with an empty build folder, beside
+run 45, from 07:19 to 10:57. It rebuilt both released layouts from the committed files:
+
+==============================  ======================  ======================
+Result                          SHA-256, run 46         released
+==============================  ======================  ======================
+release 1.1 final database      ac094507653be669...     ac094507...
+release 1.2 GDS                 a11633aff9d1ce1f...     a11633af...
+==============================  ======================  ======================
+
+Stage times: synthesis 85 s, floorplan 21 s, placement 1,470 s, tree 972 s, global route 2,065 s, detailed
+route 3,983 s, ECO 1,846 s, and the antenna probe of release 1.1's GDS 2,134 s. The probe read "10 markers in
+10 report items", all on the gate of ``fanout15011`` at a cumulative ratio of 200.44, where run 42's record
+names 2 markers on the same gate. The ECO stage found the same single net and its GDS has release 1.2's
+SHA-256; why the count of markers differs was not found.
+
+Release run on a replaced machine, run 47
+-----------------------------------------
+
+Run 47 is ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in a clean clone whose build folder began empty,
+started at commit 73c5330. The clone was moved on to commit 36e3f14 while its route stage ran, which changed
+only the ECO stage's script (the second sg13g2_buf_1); the ECO stage ran after that. Its placement, tree and
+route databases were the same files as run 45's, and its final database (SHA-256 8411b067cffb5572...) and GDS
+(dc14707813f27931...) the same as the working folder's.
+
+It gave "SIGNOFF FAIL rescaler_low_power (not signed off): 30 passed; failed: record; not applicable: rebuilt,
+levels, faults". Every check but ``record`` passed, among them frozen (5 of 5 items), slack (30 of 30) and
+power (5 of 5): 39.085 mW on the workload, setup slack +0.154 ns, hold slack +0.023 ns, cell area
+1,436,600 um2 and wire length 5,434,800 um. The own checks (scan shift, clock report, reset X, TopMetal2 and
+feed points) passed, each with its bad input failing. Of the power, 30.318 mW is internal, 8.743 mW switching
+and 0.024 mW leakage; the workload is 945,437.816 ns, as in release 1.2.
+
+``record`` failed because the project's figures file had no rows for the new configuration: a record run
+writes them. The machine of run 47 was replaced before that record run, and its build folder was lost with
+it, so the sign-off was run again from an empty build folder (run 48).

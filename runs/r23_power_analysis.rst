@@ -282,7 +282,7 @@ route databases were the same files as run 45's, and its final database (SHA-256
 It gave "SIGNOFF FAIL rescaler_low_power (not signed off): 30 passed; failed: record; not applicable: rebuilt,
 levels, faults". Every check but ``record`` passed, among them frozen (5 of 5 items), slack (30 of 30) and
 power (5 of 5): 39.085 mW on the workload, setup slack +0.154 ns, hold slack +0.023 ns, cell area
-1,436,600 um2 and wire length 5,434,800 um. The own checks (scan shift, clock report, reset X, TopMetal2 and
+1.4366e6 um2 and wire length 5.4348e6 um. The own checks (scan shift, clock report, reset X, TopMetal2 and
 feed points) passed, each with its bad input failing. Of the power, 30.318 mW is internal, 8.743 mW switching
 and 0.024 mW leakage; the workload is 945,437.816 ns, as in release 1.2.
 

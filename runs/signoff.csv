@@ -29,3 +29,18 @@ rescaler_eco,setup_slack_ns,0.104089
 rescaler_eco,synth_cells,142879
 rescaler_eco,timed_endpoints,33597
 rescaler_eco,wire_length_um,5.48975e+06
+rescaler_low_power,bench_first_pair_cycles,13
+rescaler_low_power,bench_pixels_per_cycle,2
+rescaler_low_power,cell_area_um2,1.4366e+06
+rescaler_low_power,core_area_um2,4.23597e+06
+rescaler_low_power,die_area_um2,4.33178e+06
+rescaler_low_power,excepted_endpoints,364
+rescaler_low_power,exceptions,11
+rescaler_low_power,hold_slack_ns,0.023466
+rescaler_low_power,max_delays_ns,8
+rescaler_low_power,period_ns,8.696
+rescaler_low_power,power_mw,39.0849
+rescaler_low_power,setup_slack_ns,0.154048
+rescaler_low_power,synth_cells,142879
+rescaler_low_power,timed_endpoints,33597
+rescaler_low_power,wire_length_um,5.43477e+06

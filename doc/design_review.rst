@@ -234,7 +234,9 @@ is judged on the run named in the last column.
      - The branch offsets of the new tree were measured at the tree stage (slow corner): the render branch
        leads the ungated ``clk_core`` registers by 0.162 ns (release 1.1: 0.158 ns) and the descriptor
        branch by 0.091 ns (0.096 ns), so the same root delay applies.
-     - run 44's and run 45's tree stage; own clock report and sign-off ``slack`` of the closing run
+     - run 44's and run 45's tree stage; own clock report and sign-off ``slack`` of the closing run. Run 48:
+       on the extracted routes one sg13g2_buf_1 left the ``clk_core`` spread at 0.652 ns (run 45), so the ECO
+       stage puts two in series; ``clk_core`` skew 0.483 ns, slack 30 of 30 items
    * - 28
      - A macro's clock lead is set against the mean register arrival and the macro's estimated read slack at
        the tree stage. With sg13g2_buf_4 leaves, whose delay moves four times as much per fF as
@@ -243,7 +245,8 @@ is judged on the run named in the last column.
      - high
      - The lead of each macro grows by its own worst read slack's shortfall against the 1.0 ns reserve, as
        in release 1.1, and the ECO stage repairs the read paths on the extracted routes.
-     - sign-off ``slack`` (setup, slow corner, 5% derate) of the closing run
+     - sign-off ``slack`` (setup, slow corner, 5% derate) of the closing run. Run 48: setup +0.154 ns at
+       the slow corner, macros 7 of 7 items
    * - 29
      - The tree stage's spread of 0.513 ns leaves 0.087 ns to the skew limit, and release 1.1's spread grew
        by 0.056 ns from the tree stage to the final layout. A leaf net that detours round a macro adds about
@@ -252,7 +255,7 @@ is judged on the run named in the last column.
      - Leaf buffers stand beside the centre of their registers (tree stage), branch nets route on Metal4 and
        Metal5, and the render branch gets its root delay, which takes the earliest registers off the
        minimum.
-     - own clock report of the closing run (all three clocks)
+     - own clock report of the closing run (all three clocks). Run 48: skew 0.483, 0.284 and 0.040 ns
    * - 30
      - A clock gate, the sg13g2_buf_1 root delay or a delay cell drives the next tree buffer. At about 6 ps
        per fF these cells reach a 150 ps transition at about 20 fF, so a gate driving several sg13g2_buf_8
@@ -261,7 +264,8 @@ is judged on the run named in the last column.
      - None needed: read from run 45's global-route database, each clock gate and the render root delay
        drives one cell, the sg13g2_buf_16 root buffer of its branch (17 fF). The ``clk_axi`` delay cell drives
        the two root buffers of ``clk_axi``, as in release 1.1, whose sign-off passed it.
-     - sign-off ``clocks`` (clock-pin slew at the typical corner) and ``electrical`` (slew at every corner)
+     - sign-off ``clocks`` (clock-pin slew at the typical corner) and ``electrical`` (slew at every corner).
+       Run 48: worst clock-pin slew 70.5 ps; clocks 22 of 22 and electrical 19 of 19 items
    * - 31
      - ``clk_axi`` is balanced against ``clk_core`` by cells at its root that were counted for release 1.1's
        trees. With a ``clk_core`` tree 0.47 ns shorter, the same cells would leave ``clk_axi`` late and the
@@ -269,7 +273,7 @@ is judged on the run named in the last column.
      - high
      - The tree stage counts the balance cells again on the new trees until the mean arrivals meet at the
        fast corner (run 45: 3 cells in place of release 1.1's 6).
-     - sign-off ``slack`` (hold, fast corner, both modes) of the closing run
+     - sign-off ``slack`` (hold, fast corner, both modes) of the closing run. Run 48: +0.023 ns in both
    * - 32
      - Fuller 60 um clusters put chain neighbours on different leaves, and the chains cross the render,
        descriptor and window branches without lockup latches, so a Q to SCD link at the fast corner can miss
@@ -277,36 +281,41 @@ is judged on the run named in the last column.
      - medium
      - The tree stage and the ECO stage repair hold with the scan enable left free, so the shift paths are
        repaired with the functional ones.
-     - sign-off ``slack`` (hold, shift mode, fast corner) and ``check-scan-shift`` of the closing run
+     - sign-off ``slack`` (hold, shift mode, fast corner) and ``check-scan-shift`` of the closing run. Run 48:
+       +0.023 ns; scan shift passes through all eight chains
    * - 33
      - The render clock's stop rule depends on the enable meeting the clock gate's setup and hold at GATE.
        A tree that moves the gate's clock pin against its enable registers could move the stop by one edge,
        which a simulation without delays does not show.
      - medium
      - Sign-off times the gating checks of all ten gates in both modes, and no exception covers them.
-     - sign-off ``slack`` (gating checks) of the closing run; the bench's render clock check on the netlists
+     - sign-off ``slack`` (gating checks) of the closing run; the bench's render clock check on the netlists.
+       Run 48: slack 30 of 30, gate simulation 24 of 24 items
    * - 34
      - ``clk_axi`` and ``clk_wr`` get sg13g2_buf_4 leaves too. Their insertion moves the ``wr_*`` and AXI port
        budgets and the hold at those ports, and the tree stage reports only ``clk_core``'s spread.
      - medium
      - The run record gives every clock's insertion and spread, and sign-off holds every port to its budget.
-     - sign-off ``constrained`` and ``slack``; own clock report (all clocks) of the closing run
+     - sign-off ``constrained`` and ``slack``; own clock report (all clocks) of the closing run. Run 48:
+       constrained 19 of 19 items; means 2.706, 2.652 and 0.801 ns in the run record
    * - 35
      - The plan credited a shallower tree with a smaller derate on the read path at 2.5 ns of insertion, while
        the tree reached 2.97 ns, which leaves the read budget's derate at about 0.3 ns as before.
      - low
      - The specification states the measured insertion and the derate that follows from it.
-     - sign-off ``slack`` (setup, slow corner) of the closing run
+     - sign-off ``slack`` (setup, slow corner) of the closing run. Run 48: mean ``clk_core`` insertion 2.706
+       ns, setup +0.154 ns
    * - 36
      - The clock insertion falls by about 0.5 ns, which moves every port's timing against release 1.2's views,
        which the chip team holds for all four slots.
      - medium
      - The hand-off views are rebuilt from the low-power layout, and the integration notes give the new
        insertion delays and port timing.
-     - ``make views`` of the release
+     - ``make views`` of the release. Run 48's views pass their checks; the integration notes give the
+       change
    * - 37
      - The power estimates at the tree stage reuse run 42's activity, and leave out the hold buffers that the
        ECO stage adds after routing.
      - low
      - The power figure that counts is sign-off's, from its own workload simulation of the final netlist.
-     - sign-off ``power`` and the ``power_mw`` goal of the closing run
+     - sign-off ``power`` and the ``power_mw`` goal of the closing run. Run 48: 39.085 mW, goal passes

@@ -401,7 +401,7 @@ draws four times the internal power of an sg13g2_buf_4, and the clock network of
 59.3 mW on the workload in release 1.2 (run record Workload power of release 1.2).
 
 The tree builder balances each clock on its own, and gives the ``clk_core`` registers a mean insertion delay of
-about 3.2 ns at the slow corner in release 1.2 and about 2.8 ns in the low-power layout. Because the two are timed as related, delay
+about 3.2 ns at the slow corner in release 1.2 and 2.71 ns in release 1.3 (run 48). Because the two are timed as related, delay
 cells are added at the ``clk_axi`` root until the mean arrivals meet at the fast corner, where the hold checks
 between them lie. The cells slow down more than the tree at the slow corner, so ``clk_axi`` may arrive up to
 0.3 ns after ``clk_core`` there, which the paths from ``clk_axi`` to ``clk_core`` can spare.
@@ -438,7 +438,7 @@ The tree builder balances each gated branch only coarsely against the ungated re
 render branch reached its registers about 0.2 ns before the rest of ``clk_core``. The ECO stage therefore puts a
 weak buffer (sg13g2_buf_1, about 0.09 ns at the slow corner) at the root of the render branch, beside its clock
 gate, before it repairs on the extracted routes (run 41: skew 0.476 ns). In the low-power layout the render
-branch leads by about 0.3 ns (run 45), and two such buffers go in series.
+branch leads by about 0.3 ns (run 45), and two such buffers go in series (run 48: skew 0.483 ns).
 
 The clock trees are judged on the final layout against these targets at the slow corner: a skew of at most
 0.60 ns between the registers of one clock (the macros lead on purpose and are reported apart), an insertion

@@ -65,6 +65,11 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 44   (g)          cts        -0.139       -0.3      +0.050        --            --        2     --            Low-power layout
 45   2367a75      cts        -0.139       -0.3      +0.050        --            --        2     --            Low-power layout
 45   2367a75      global rt  -0.239       -1.5      +0.049        0             --        2     1.436         Low-power layout
+45   2367a75      route      +0.280       0.0       -0.008        --            0         2     --            Low-power layout
+45   36e3f14      eco        +0.154       0.0       +0.023        --            0         2     --            Low-power layout
+46   2367a75      rebuild    --           --        --            --            --        2     --            Low-power layout
+47   36e3f14 (h)  sign-off   +0.154       0.0       +0.023        --            0         2     1.437         Low-power layout
+48   cff0117      sign-off   +0.154       0.0       +0.023        --            0         2     1.437         Low-power layout
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -74,6 +79,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 (e) with Metal3's global-route adjustment at 0.20 (run 37) and 0.10 (run 38); the flow took 0.20 at d06ca30.
 (f) a branch commit, not on main: the grid change at the channel mouths, which the flow did not take.
 (g) tree settings tried in the working folder before commit 2367a75, which took run 44's.
+(h) begun at 73c5330; the clone was moved on to 36e3f14 while its route stage ran (see the record).
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
@@ -109,3 +115,12 @@ Runs 43 to 45 are the low-power layout, each from release 1.1's placement (``run
 43 is the tree stage with the smaller buffers alone, at 8 threads, and run 44 with fuller clusters and fewer
 levels as well, at 4 threads. Run 45 is the committed flow in the working folder, whose tree stage (8 threads)
 is the same file as run 44's, and whose later stages run at the flow's pinned 7 threads.
+
+Run 45's route row is the route stage's own extraction, and its ECO row the ECO stage's, with two
+sg13g2_buf_1 at the render branch's root. Run 46 is ``make eco-metal THREADS=8`` in a clean clone of 2367a75
+with an empty build folder, which rebuilt release 1.1's final database and release 1.2's GDS to their SHA-256
+sums. Run 47 is the first release run of the low-power configuration, which failed only on the missing figures
+record, on a machine that was then replaced. Run 48 is the low-power configuration's record run, from an empty
+build folder in a clean clone of e69b258, and its release-bar run on the same build folder at cff0117
+(release 1.3). Runs 45 to 48 record the power analysis and the low-power layout
+(``runs/r23_power_analysis.rst``).

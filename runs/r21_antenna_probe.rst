@@ -10,7 +10,7 @@ probe of release 1.1's GDS with that copy. It is not a sign-off check and has no
 Command: ``make probe-antenna`` (``scripts/antenna_probe.sh``), which makes the copy at run time in the build
 folder from the kit's deck, checks that each of its three edits took, runs it on ``build/rescaler/final.gds`` and
 lists each marker with its cumulative ratio. It was run on release 1.1's GDS (SHA-256 00c3c62c...,
-``runs/views_manifest.txt``): once by hand at 12:09 on 2026-12-27 with the same edits (37 min on one core), and
+``runs/views_manifest.txt`` at commit 8e9c3fa): once by hand at 12:09 on 2026-12-27 with the same edits (37 min on one core), and
 once at 12:54 the same day by ``scripts/antenna_probe.sh`` itself, given the same GDS in a copy of the release
 clone's build (30 min), as ``make probe-antenna`` calls it. Both gave the same markers.
 

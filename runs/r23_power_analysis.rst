@@ -267,8 +267,8 @@ release 1.2 GDS                 a11633aff9d1ce1f...     a11633af...
 Stage times: synthesis 85 s, floorplan 21 s, placement 1,470 s, tree 972 s, global route 2,065 s, detailed
 route 3,983 s, ECO 1,846 s, and the antenna probe of release 1.1's GDS 2,134 s. The probe read "10 markers in
 10 report items", all on the gate of ``fanout15011`` at a cumulative ratio of 200.44, where run 42's record
-names 2 markers on the same gate. The ECO stage found the same single net and its GDS has release 1.2's
-SHA-256; why the count of markers differs was not found.
+quotes an ECO line with 2 markers on the same gate, while run 42's excerpts read 10 as here. The ECO stage
+found the same single net and its GDS has release 1.2's SHA-256.
 
 Release run on a replaced machine, run 47
 -----------------------------------------
@@ -289,3 +289,60 @@ and 0.024 mW leakage; the workload is 945,437.816 ns, as in release 1.2.
 ``record`` failed because the project's figures file had no rows for the new configuration: a record run
 writes them. The machine of run 47 was replaced before that record run, and its build folder was lost with
 it, so the sign-off was run again from an empty build folder (run 48).
+
+Clean sign-off and release 1.3, run 48
+--------------------------------------
+
+Run 48 is the low-power configuration's sign-off on a replacement machine, in a clean clone of commit e69b258
+whose build folder began empty. ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` built every stage from
+synthesis, from 14:25 to 17:16: synthesis 44 s, floorplan 12 s, placement 965 s, tree 623 s, global route
+1,503 s, detailed route 3,006 s, its extraction 148 s, ECO 1,273 s, the ECO's extraction 126 s, final 16 s and
+the GDS 21 s. The tree, global-route and ECO stages printed run 45's figures, and the final database
+(SHA-256 8411b067cffb5572...) and GDS (dc14707813f27931...) are run 47's files. That run's sign-off gave
+"SIGNOFF PASS rescaler_low_power: 30 passed; not applicable: rebuilt, levels, faults, record" and wrote the
+configuration's 15 rows of ``runs/signoff.csv``, which the clone committed as cff0117. The commit changes only
+the run records, so at cff0117 make rebuilt nothing, and ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` in
+the same clone judged the same build folder with the release bars.
+
+Release 1.2 (run 42) against release 1.3 (run 48), sign-off figures on extracted parasitics; power on the
+workload at the typical corner, and the clock figures from the own clock report at the slow corner:
+
+==========================================  ======================  ======================
+Figure                                      release 1.2, run 42     release 1.3, run 48
+==========================================  ======================  ======================
+total power (mW)                            59.335                  39.085
+internal / switching / leakage (mW)         47.153/12.154/0.028     30.318/8.743/0.024
+clock network (mW)                          35.536                  15.508
+sequential (mW)                             18.328                  18.141
+combinational / macros (mW)                 2.743/2.728             2.708/2.728
+workload (ns)                               945,437.816             945,437.816
+``clk_core`` registers, earliest/latest     3.006/3.482             2.442/2.925
+``clk_core`` skew (ns)                      0.476                   0.483
+``clk_axi`` / ``clk_wr`` skew (ns)          0.248/0.133             0.284/0.040
+func setup WNS, slow/typical/fast (ns)      +0.104/+1.771/+2.675    +0.154/+1.875/+2.791
+func hold WNS, slow/typical/fast (ns)       +0.155/+0.091/+0.029    +0.104/+0.044/+0.023
+shift setup WNS, slow/typical/fast (ns)     +5.576/+6.508/+7.044    +5.527/+6.479/+7.029
+shift hold WNS, slow/typical/fast (ns)      +0.155/+0.091/+0.029    +0.104/+0.044/+0.023
+clock-pin slew, worst at typical (ps)       67.4                    70.5
+static drop, VDD/VSS (mV)                   1.74/1.68               1.09/0.98
+cell area (um2)                             1.546e6                 1.4366e6
+wire length (um)                            5.4897e6                5.4348e6
+utilization with the macros                 64.8%                   62.3%
+==========================================  ======================  ======================
+
+The clock network draws 20.0 mW less, a little more than the plan's 17 mW estimate for the tree levers,
+and everything else is within 0.2 mW of release 1.2. The mean ``clk_core`` register arrival at the slow corner
+is 2.706 ns (sign-off's figure; 1.693 ns at typical and 1.130 ns at fast), and so the paths between
+distant registers take less of the clock derate: setup at the slow corner gained 0.05 ns. Hold at the fast
+corner lost 6 ps and remains positive. The goal of at most 52.0 mW is met with 12.9 mW to spare.
+
+The release-bar run gave "SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels,
+faults", with ``record`` passing 17 of 17 items and the goals 4 of 4 (``power_mw`` 39.085 against at most 52),
+and every own check passed on the layout and failed on its bad input: feed points, reset X, TopMetal2, scan
+shift and the clock report. Its output is excerpted in ``runs/r23_excerpts.txt``.
+
+``make probe-antenna`` on run 48's GDS, in the working folder on a copy of run 48's build folder, read "0
+markers in 0 report items" in 26 minutes on one core. ``make views`` there wrote the hand-off views of release
+1.3 and passed its own checks (254 signal pins; 470 port slacks within 0.02 ns at each corner) and their bad
+inputs. The kit's extra DRC rules were started on the same GDS at 16:38 on one core
+(``signoff/rescaler_low_power_extra_rules.toml``, about 6 h); their result is given in the Releases record.

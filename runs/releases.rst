@@ -1,25 +1,62 @@
 Releases
 ========
 
-The rescaler has had three releases of the same outline, pins and supply straps. Releases 1.0 and 1.1 are
+The rescaler has had four releases of the same outline, pins and supply straps. Releases 1.0 and 1.1 are
 layouts of the full flow, judged by ``signoff/rescaler.toml``. Release 1.2 is a metal-only ECO on release 1.1's
-routed database, judged by its own configuration, ``signoff/rescaler_eco.toml``. Releases 1.1 and 1.2 are signed
-off, and release 1.0 is not. Run numbers are those of the run table.
+routed database, judged by its own configuration, ``signoff/rescaler_eco.toml``. Release 1.3 is the low-power
+layout: release 1.1's placement with a smaller clock tree and everything after it, judged by
+``signoff/rescaler_low_power.toml``. Releases 1.1, 1.2 and 1.3 are signed off, and release 1.0 is not. Run
+numbers are those of the run table.
 
-=============================================  ======================  ======================  ======================
-Figure                                         Release 1.0             Release 1.1             Release 1.2
-=============================================  ======================  ======================  ======================
-Layout (run, commit)                           run 35, 8e87ea1         run 41, 802c8b0         run 42, be38b1b
-Release-bar run (commit, jobs)                 84e4639, 7              b09f45f, 4              be38b1b, 8
-Sign-off verdict                               SIGNOFF FAIL            SIGNOFF PASS            SIGNOFF PASS
-``clk_core`` setup, slow, extracted            -1.167 ns               +0.104 ns               +0.104 ns
-``clk_core`` skew, own clock report            0.652 ns                0.476 ns                0.476 ns
-Mutants, all draw                              26 of 30                26 or 25 of 30 (a)      30 of 30
-Antenna probe, stricter deck                   not run                 one gate at 200.44      no marker
-Extra DRC rules                                no result               0 markers               0 markers
-=============================================  ======================  ======================  ======================
+=============================================  ======================  ======================  ======================  ======================
+Figure                                         Release 1.0             Release 1.1             Release 1.2             Release 1.3
+=============================================  ======================  ======================  ======================  ======================
+Layout (run, commit)                           run 35, 8e87ea1         run 41, 802c8b0         run 42, be38b1b         run 48, e69b258
+Release-bar run (commit, jobs)                 84e4639, 7              b09f45f, 4              be38b1b, 8              cff0117, 6
+Sign-off verdict                               SIGNOFF FAIL            SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS
+``clk_core`` setup, slow, extracted            -1.167 ns               +0.104 ns               +0.104 ns               +0.154 ns
+``clk_core`` skew, own clock report            0.652 ns                0.476 ns                0.476 ns                0.483 ns
+Power on the workload                          59.8 mW                 59.3 mW                 59.3 mW                 39.1 mW
+Mutants, all draw                              26 of 30                26 or 25 of 30 (a)      30 of 30                30 of 30
+Antenna probe, stricter deck                   not run                 one gate at 200.44      no marker               no marker
+Extra DRC rules                                no result               0 markers               0 markers               not finished (b)
+=============================================  ======================  ======================  ======================  ======================
 
 (a) 26 of 30 in the runs in which the tool proved mutant 3 equivalent, 25 of 30 in the others.
+(b) started on release 1.3's GDS at 16:38 on 28 December, on one core; see Release 1.3.
+
+Release 1.3
+-----------
+
+Release 1.3 (tag ``v1.3``) draws 39.1 mW on the workload, against release 1.2's 59.3 mW, for the goal of at
+most 52.0 mW. The power report of release 1.2 showed the clock network drawing 35.5 mW, most of it in
+sg13g2_buf_16 leaf and branch buffers. Release 1.3 keeps release 1.1's RTL, logic and placement, and builds a
+tree of sg13g2_buf_4 leaves and sg13g2_buf_8 branches with fuller clusters and fewer levels, so the clock
+network draws 15.5 mW and the mean ``clk_core`` insertion at the slow corner fell from about 3.2 to 2.71 ns.
+The analysis, the plan, its review (rows 27 to 37 of the design review) and the runs that decided it are in the
+run record Workload power of release 1.2, and the low-power layout. Its flow is ``flow/rescaler_low_power/``,
+which starts from a copy of release 1.1's placement in a build folder of its own, so releases 1.1 and 1.2
+rebuild unchanged; run 46 rebuilt release 1.1's final database (SHA-256 ac094507...) and release 1.2's GDS
+(a11633af...) from an empty build folder.
+
+Its configuration, ``signoff/rescaler_low_power.toml``, includes the locked limits and the feed points, keeps
+ports, logic, pins, pin order and outline against release 1.1's placement (``[frozen]``), and has the power
+goal. It judges release 1.2's bench, which the lock holds. Run 48 built release 1.3 from an empty build folder
+in a clean clone of e69b258; that clone's record run wrote the configuration's rows of ``runs/signoff.csv``,
+committed as cff0117 (run records only), and ``make signoff SIGNOFF_FLAGS=--release THREADS=6`` then judged the
+same build folder::
+
+    SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed, each with its bad input. An earlier release run of the same layout (run 47) failed only
+on the missing record, on a machine that was then replaced. ``make probe-antenna`` found no marker on release
+1.3's GDS (SHA-256 dc147078...), and ``make views`` rebuilt the hand-off views from its database; what changes
+for the chip is given in Rescaler integration notes, section What changes for the chip from release 1.2 to
+release 1.3.
+
+The kit's extra DRC rules (``signoff/rescaler_low_power_extra_rules.toml``) were started on release 1.3's GDS at
+16:38 on 28 December, on one core, and had not ended when release 1.3 was tagged. Releases 1.1 and 1.2 needed
+6 h 09 min and 6 h 20 min for the same rules.
 
 Release 1.2
 -----------

@@ -6,74 +6,82 @@ It holds the channel's persistence database (256 time columns by 128 rows of 8-b
 cycle at 115 MHz, for a 2560 x 1440 panel at 60 Hz. It is a flat hard block on IHP SG13G2, placed unchanged in
 four channel slots.
 
-![routed layout, release 1.2 (run 42), drawn from its GDS by scripts/layout_picture.py](runs/route.png)
+![routed layout, release 1.3 (run 48), drawn from its GDS by scripts/layout_picture.py](runs/route.png)
 
-Release 1.2 (tag `v1.2`), a metal-only ECO of release 1.1 that mends one gate over the antenna limit, is the
-current release. How each release was made is given in [Releases](runs/releases.rst), and what the chip must
-provide around the block in the [Rescaler integration notes](doc/integration.rst).
+Release 1.3 (tag `v1.3`), the low-power layout, is the current release. It keeps release 1.1's logic, placement,
+outline, pins and port budgets, and has a smaller clock tree, which brings the workload power from 59.3 mW to
+39.1 mW. How each release was made is given in [Releases](runs/releases.rst), and what the chip must provide
+around the block, and what changed for it at release 1.3, in the [Rescaler integration notes](doc/integration.rst).
 
 ## Targets and measured results
 
-Figures are from run 42 of the [run table](runs/index.rst), `make signoff SIGNOFF_FLAGS=--release` in a clean
-clone at commit be38b1b, unless the row names another run (run 9 at 03b613f, run 39 at 9c0dba6). Their timing,
-power and drop equal release 1.1's (run 41 at 802c8b0), and `runs/signoff.csv` holds the record runs of both
-releases (release 1.1 at b09f45f, release 1.2 at 54242eb).
+Figures are from run 48 of the [run table](runs/index.rst): `make signoff SIGNOFF_FLAGS=--release` of
+`signoff/rescaler_low_power.toml` in a clean clone at commit cff0117, on the build folder that the same clone's
+record run built from empty at e69b258 (the two commits differ only in run records). Rows that name another run
+say so (run 9 at 03b613f). `runs/signoff.csv` holds the record runs of releases 1.1, 1.2 and 1.3 (release 1.3's
+written by run 48).
 
 | Target | Specification | Measured | Release, configuration, run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | +0.104 ns | 1.2, `rescaler_eco`, run 42 |
-| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.104, +1.771, +2.675 ns; shift +5.576, +6.508, +7.044 ns; TNS 0 at each | 1.2, `rescaler_eco`, run 42 |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.155, +0.091, +0.029 ns; shift +0.155, +0.091, +0.029 ns | 1.2, `rescaler_eco`, run 42 |
-| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner; port skew passes for every clock | 1.2, `rescaler_eco`, run 42 |
-| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (electrical 19 of 19 items) | 1.2, `rescaler_eco`, run 42 |
-| A buffer at each port that switches | every port | pass | 1.2, `rescaler_eco`, run 42 |
-| Clock-pin slew at typical | <= 150 ps | pass on all 8,051 register clock pins (clocks 22 of 22 items; worst 67.4 ps) | 1.2, `rescaler_eco`, run 42 |
-| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.476 ns, `clk_axi` 0.248 ns, `clk_wr` 0.133 ns | 1.2, own check, run 42 |
-| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 3.48 ns, `clk_axi` 3.43 ns, `clk_wr` 0.95 ns (latest register arrival) | 1.2, own check, run 42 |
-| Strobe to first pair | <= 14 cycles | 13 | 1.2, bench `test=workload`, run 42 |
-| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | 1.2, bench `test=workload`, run 42 |
-| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and both netlists (bench 17 of 17, gate simulation 24 of 24 items) | 1.2, `rescaler_eco`, run 42 |
-| Bank reads and render clock (release 1.2's bench) | a bank read only while rendering or for a debug read of that bank; no render clock pulse from the fourth edge after a line's end | no violation in 12 runs, on the RTL and both netlists | 1.2, `rescaler_eco`, run 42 |
-| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% (coverage 3 of 3 items) | 1.2, `rescaler_eco`, run 42 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (mutants 2 of 2 items), caught by tests | 1.2, `rescaler_eco`, run 42; CI |
-| Equivalence, crossings, structure | pass | pass | 1.2, `rescaler_eco`, run 42 |
-| Metal-only change against release 1.1's final database | ports, netlist, logic, clock tree, placement, base layers, pins, pin order and outline kept; Metal1, Via1 and Via4 up kept | frozen 17 of 17 items; cells added, removed, resized and moved 0 (goals 0); nets rerouted 1 (goal <= 1) | 1.2, `rescaler_eco`, run 42 |
-| Scan shift through every chain (own check) | all eight chains | pass | 1.2, own check, run 42 |
-| Four-state reset simulation (own check) | no unknown control output | pass | 1.2, own check, run 42 |
-| DRC, IHP extra rules | no marker | 0 markers on release 1.2's GDS (6 h 20 min on one core) and on release 1.1's (6 h 09 min), in the maximal deck's 272 rule categories and the main-rule parts | `signoff/rescaler_eco_extra_rules.toml` (1.2) and `signoff/rescaler_extra_rules.toml` (1.1), run record Extra DRC rules |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers; LVS 10 of 10 items | 1.2, `rescaler_eco`, run 42 |
-| Antennas, routing checker | none | none | 1.2, `rescaler_eco`, run 42 |
-| Antennas, stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | no marker (0 markers in 0 report items, 25 min on one core); release 1.1: one gate at 200.44 | `make probe-antenna` on release 1.2's GDS, run 42's clone |
-| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | run 39 (later runs kept its route stage) |
-| Static IR drop, VDD and VSS | <= 3% | 1.74 mV (0.145%) on VDD, 1.68 mV (0.140%) on VSS, fed at a 100 um TopMetal2 grid | 1.2, `rescaler_eco`, run 42 |
-| Power, workload at 115 MHz | reported | 59.3 mW | 1.2, `rescaler_eco`, run 42 |
-| TopMetal2 shapes (own check) | none | none | 1.2, own check, run 42 |
-| Cells | about 63,000 logic cells at SPAN 2 (specification, Size; the locked size gives 62,000) | 63,123 logic cells by sign-off's count, size check passing; 72,858 synthesized without ABC's buffers; 99,301 placed cells in the final database | 1.2, `rescaler_eco`, run 42; run 9 |
-| Utilization, final, with the macros | <= 70% | 64.8% (own clock report) | 1.2, own check, run 42 |
-| Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | 1.2, `rescaler_eco`, run 42 |
-| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port | pass on release 1.2's final database (254 signal pins; 470 port slacks per corner); manifest in `runs/views_manifest.txt` | `make views` in run 42's clone, commit be38b1b |
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | +0.154 ns | 1.3, `rescaler_low_power`, run 48 |
+| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.154, +1.875, +2.791 ns; shift +5.527, +6.479, +7.029 ns | 1.3, `rescaler_low_power`, run 48 |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.104, +0.044, +0.023 ns; shift +0.104, +0.044, +0.023 ns | 1.3, `rescaler_low_power`, run 48 |
+| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner (slack 30 of 30 items); port skew passes for every clock | 1.3, `rescaler_low_power`, run 48 |
+| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (electrical 19 of 19 items) | 1.3, `rescaler_low_power`, run 48 |
+| Clock-pin slew at typical | <= 150 ps | pass on all 8,051 register clock pins (clocks 22 of 22 items; worst 70.5 ps) | 1.3, `rescaler_low_power`, run 48 |
+| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.483 ns, `clk_axi` 0.284 ns, `clk_wr` 0.040 ns | 1.3, own check, run 48 |
+| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 2.93 ns, `clk_axi` 2.85 ns, `clk_wr` 0.82 ns (latest register arrival; means 2.71, 2.65 and 0.80 ns) | 1.3, own check, run 48 |
+| Power, workload at 115 MHz, typical corner | at most 52.0 mW (release 1.3's goal) | 39.1 mW (clock network 15.5, sequential 18.1, combinational 2.7, SRAMs 2.7); release 1.2: 59.3 mW | 1.3, `rescaler_low_power`, run 48 |
+| Strobe to first pair | <= 14 cycles | 13 | 1.3, bench `test=workload`, run 48 |
+| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | 1.3, bench `test=workload`, run 48 |
+| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and both netlists (bench 17 of 17, gate simulation 24 of 24 items) | 1.3, `rescaler_low_power`, run 48 |
+| Bank reads and render clock (release 1.2's bench) | a bank read only while rendering or for a debug read of that bank; no render clock pulse from the fourth edge after a line's end | no violation in 12 runs, on the RTL and both netlists | 1.3, `rescaler_low_power`, run 48 |
+| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% (coverage 3 of 3 items) | 1.3, `rescaler_low_power`, run 48 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (mutants 2 of 2 items), caught by tests | 1.3, `rescaler_low_power`, run 48; CI |
+| Equivalence, crossings, structure | pass | pass | 1.3, `rescaler_low_power`, run 48 |
+| Same logic, pins and outline as release 1.1's placement | ports, logic, pins, pin order and outline kept | frozen 5 of 5 items | 1.3, `rescaler_low_power`, run 48 |
+| Scan shift through every chain (own check) | all eight chains | pass | 1.3, own check, run 48 |
+| Four-state reset simulation (own check) | no unknown control output | pass | 1.3, own check, run 48 |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers; LVS 10 of 10 items | 1.3, `rescaler_low_power`, run 48 |
+| DRC, IHP extra rules | no marker | release 1.3: not finished (started at 16:38 on 28 December on one core, about 6 h; see Open below); release 1.2: 0 markers (6 h 20 min on one core); release 1.1: 0 markers (6 h 09 min) | `signoff/rescaler_low_power_extra_rules.toml` (1.3), `signoff/rescaler_eco_extra_rules.toml` (1.2), `signoff/rescaler_extra_rules.toml` (1.1) |
+| Antennas, routing checker | none | none (antenna 1 of 1 items) | 1.3, `rescaler_low_power`, run 48 |
+| Antennas, stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | no marker on release 1.3's GDS (0 markers in 0 report items, 26 min on one core); release 1.2: none; release 1.1: one gate at 200.44 | `make probe-antenna` on run 48's GDS |
+| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | 1.3, run 48's global-route stage (as run 45's) |
+| Static IR drop, VDD and VSS | <= 3% | 1.09 mV (0.090%) on VDD, 0.98 mV (0.082%) on VSS, fed at a 100 um TopMetal2 grid | 1.3, `rescaler_low_power`, run 48 |
+| TopMetal2 shapes (own check) | none | none | 1.3, own check, run 48 |
+| Cells | about 63,000 logic cells at SPAN 2 (specification, Size; the locked size gives 62,000) | 63,123 logic cells by sign-off's count, size check passing; 72,858 synthesized without ABC's buffers; 97,274 placed cells in the final database | 1.3, `rescaler_low_power`, run 48; run 9 |
+| Utilization, final, with the macros | <= 70% | 62.3% (own clock report) | 1.3, own check, run 48 |
+| Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | 1.3, `rescaler_low_power`, run 48 |
+| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port; LEF pins as release 1.2's | pass on release 1.3's final database (254 signal pins; 470 port slacks per corner); manifest in `runs/views_manifest.txt` | `make views` on run 48's database |
 
 Each own check was also run on its bad input, which it rejected.
 
 ## Status
 
-**The block is signed off at release 1.2.** Run 42 at commit be38b1b gave
-**"SIGNOFF PASS rescaler_eco: 31 passed; not applicable: rebuilt, levels, faults"**, and every own check passed.
-Release 1.1 (tag `v1.1`) was signed off by `signoff/rescaler.toml` at b09f45f.
+**The block is signed off at release 1.3.** Run 48 at commit cff0117 gave
+**"SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels, faults"** with the power goal
+met (39.085 mW against at most 52.0), and every own check passed. Its build folder began empty in a clean
+clone. Release 1.2 (tag `v1.2`, `signoff/rescaler_eco.toml`, run 42) and release 1.1 (tag `v1.1`,
+`signoff/rescaler.toml`, at b09f45f) were signed off before it, and both still rebuild from the committed
+files to their SHA-256 sums (run 46).
 
-Closed at release 1.2 are the documents, the RTL at SPAN 2, the twelve-run bench with its reference model, the
-constraints, the flow from synthesis to GDS, the mutants bar (reached by tests) and the hand-off views. The RTL is
-frozen at commit 03b613f, the last commit that changed `rtl/`, and coverage runs in CI from then on. A later RTL
-change needs a reason from a report, a review or a failing test.
+Closed at release 1.3 are the documents, the RTL at SPAN 2, the twelve-run bench with its reference model, the
+model agreement check of the bench's SRAM and clock gate models, the constraints, the flow from synthesis to GDS
+for releases 1.1 to 1.3, the mutants bar (reached by tests) and the hand-off views. The RTL is frozen at commit
+03b613f, the last commit that changed `rtl/`, and coverage runs in CI from then on. A later RTL change needs a
+reason from a report, a review or a failing test.
 
-Open at release 1.2:
+Open at release 1.3:
+- The kit's extra DRC rules on release 1.3's GDS had not ended when release 1.3 was tagged; the result is
+  recorded in [Releases](runs/releases.rst) when the run ends.
 - The stand-in for the tool's proof of mutant 3, `make check-mutant-proof`, still does not decide (PROOF
-  UNDECIDED at commit fb48bcf). Release 1.2's bench catches mutant 3, so it is no longer needed and is kept as it was.
+  UNDECIDED at commit fb48bcf). Release 1.2's bench, which release 1.3 keeps, catches mutant 3, so it is no
+  longer needed and is kept as it was.
 - Release 1.1's configuration, `signoff/rescaler.toml`, keeps release 1.1's bench, which reaches the mutants bar
   only when the tool's proof of mutant 3 ends within its limit. With the `tool:` row gone from `signoff/pending`,
   a run of it in which the proof runs out reports mutants as failed.
-- Release 1.1's GDS is streamed with dates and has a new SHA-256 at each rebuild. Only release 1.2's GDS is
-  written without them.
+- Release 1.1's GDS is streamed with dates and has a new SHA-256 at each rebuild. Releases 1.2 and 1.3 write
+  their GDS without them.
 - Metal5 straps cover only the macros, not the cell area (see Power grid in the
   [Rescaler specification](doc/specification.rst)).
 
@@ -86,14 +94,14 @@ Open at release 1.2:
 | `make low-power-cts` to `make low-power-gds` (`low-power-global-route`, `low-power-route`, `low-power-final`) | the low-power layout from release 1.1's placement under build/rescaler_low_power, at its own pinned 7 threads |
 | `make eco-metal`, `make eco-bench` | release 1.2's ECO stage and patched bench under build/rescaler_eco |
 | `make signoff` | rebuilds up to the low-power layout's GDS, then runs `signoff run signoff/rescaler_low_power.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points); `RELEASE_VARIANT=eco` does the same for release 1.2 with `signoff/rescaler_eco.toml` |
-| `make views` | the hand-off views and manifest of the low-power layout (release 1.2's with `RELEASE_VARIANT=eco`), then `make check-views check-views-bad` |
+| `make views` | the hand-off views and manifest of the low-power layout, release 1.3 (release 1.2's with `RELEASE_VARIANT=eco`), then `make check-views check-views-bad` |
 | `make probe-antenna` | the stricter antenna deck on the same release's GDS (about 40 minutes on one core) |
 | `make check-models`, `make check-models-bad` | the project's SRAM and clock gate models against the kit's models of the same cells on the same stimulus, cycle by cycle, and the same comparison on faulty copies, which it must reject |
 | `make congestion`, `make check-floorplan`, `make check-constraints` | trial global route, floorplan, scan and constraint checks of the placed database |
 | `make check-mutant-proof`, `make check-mutant-proof-bad` | the stand-in for mutant 3's proof and its bad case (about 35 and 3 minutes) |
 | `make eco-bench` and `signoff run signoff/rescaler_eco.toml --only lock,design,bench` | release 1.2's bench on the RTL |
 | `signoff run signoff/rescaler.toml` | release 1.1's sign-off |
-| `signoff run signoff/rescaler_eco_extra_rules.toml --only drc -j 1 --out build/signoff_extra` | the kit's extra DRC rules, left out of sign-off above 10,000 cells (`rescaler_extra_rules.toml` for release 1.1) |
+| `signoff run signoff/rescaler_low_power_extra_rules.toml --only drc -j 1 --out build/signoff_extra` | the kit's extra DRC rules on release 1.3, left out of sign-off above 10,000 cells (`rescaler_eco_extra_rules.toml` for release 1.2, `rescaler_extra_rules.toml` for release 1.1) |
 
 The project needs the installed `signoff` command. Only its "SIGNOFF PASS" verdict is signed off. It also needs
 Yosys with `read_slang`, OpenROAD and its `sta`, Verilator, Icarus Verilog and KLayout's Python module, with the

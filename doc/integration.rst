@@ -3,11 +3,36 @@ Rescaler integration notes
 
 The rescaler is a hard block that is placed unchanged in the four channel slots of the display ASIC. This document
 states what the chip must provide and respect around it in each slot. Ports and registers are in the Rescaler
-interface document, and the banking in the Rescaler memory map document. Figures are from release 1.2, the
-metal-only ECO of release 1.1 (run 42 of the run table), unless another run is named. Release 1.2 differs from
-release 1.1 (run 41) in the wiring of one net only, and its timing figures equal release 1.1's to the picosecond.
-Release 1.0 (run 35) has the same outline, pins, supply straps and port budgets; it drew 59.8 mW on the same
-workload, with 1.87 mV of drop on ``VDD`` and 1.43 mV on ``VSS``.
+interface document, and the banking in the Rescaler memory map document. Figures are from release 1.3, the
+low-power layout (run 48 of the run table), unless another run is named. Release 1.3 keeps release 1.1's
+logic, placement of the logic, outline, pins, supply straps and port budgets, and has a new clock tree and
+everything routed after it. Release 1.2 (run 42), the metal-only ECO of release 1.1, differs from release 1.1
+(run 41) in the wiring of one net only, and its timing figures equal release 1.1's to the picosecond. Release
+1.0 (run 35) has the same outline, pins, supply straps and port budgets; it drew 59.8 mW on the same workload,
+with 1.87 mV of drop on ``VDD`` and 1.43 mV on ``VSS``.
+
+What changes for the chip from release 1.2 to release 1.3
+---------------------------------------------------------
+
+==============================  ============================  ============================
+Item                            release 1.2 (run 42)          release 1.3 (run 48)
+==============================  ============================  ============================
+power on the workload, a slot   59.3 mW                       39.1 mW
+mean current, each supply       49.4 mA                       32.6 mA
+static drop, VDD / VSS          1.74 / 1.68 mV                1.09 / 0.98 mV
+``clk_core`` register arrival   3.006 to 3.482 ns             2.442 to 2.925 ns, mean 2.706
+``clk_axi`` register arrival    up to 3.43 ns                 2.564 to 2.847 ns, mean 2.652
+``clk_wr`` register arrival     up to 0.95 ns                 0.779 to 0.818 ns, mean 0.801
+outline, pins, LEF pin shapes   --                            unchanged
+port budgets                    --                            unchanged
+==============================  ============================  ============================
+
+Arrivals are at the slow corner, from the port to the register clock pins. The port budgets count from the
+mean register clock arrival, so they are unchanged; the Liberty views' arcs and checks, which count from the
+clock ports, move earlier by about the change of the mean arrival (about 0.5 ns for ``clk_core`` and
+``clk_axi`` at the slow corner). That figure follows from the insertion delays; the two releases' Liberty views
+were not compared arc by arc. The chip's timing must be run again with release 1.3's Liberty views and
+SPEF. The chip should still budget 160 mA a supply for each slot, as the block's grid is sized.
 
 Outline and pins
 ----------------
@@ -38,7 +63,7 @@ rectangles, which counts bends twice and so overstates the area a little). No in
 the block, so a long chip-level wire to an input needs its own diode or a layer jump near the pin, as the chip's
 antenna repair decides. The block's own antenna check passed on its wiring alone; a chip wire that joins a pin on
 the same metal adds to that pin's partial area. A stricter copy of the kit's antenna deck, which counts a driver
-only at the layers where it is already joined, finds no gate over the limit in release 1.2. In release 1.1 it
+only at the layers where it is already joined, finds no gate over the limit in releases 1.2 and 1.3. In release 1.1 it
 found one, the gate of ``fanout15011`` at a cumulative ratio of 200.44 against 200, which release 1.2 mends
 with a Metal4 jumper on that net alone (run records Antenna probe of release 1.1 and Antenna jumper).
 
@@ -61,8 +86,8 @@ vias to TopMetal1              at every crossing of a strap with a block strap o
 =============================  ==============================================================================
 
 The block's IR-drop figure counts from those crossings, which are its feed points in the sign-off analysis
-(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.74 mV on ``VDD`` and 1.68 mV on ``VSS``
-(0.15% of 1.2 V) at 59.3 mW, which is 49.4 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
+(15 on each of the 30 ``VDD`` straps and 14 on each of the 30 ``VSS`` straps). It is 1.09 mV on ``VDD`` and 0.98 mV on ``VSS``
+(0.09% of 1.2 V) at 39.1 mW, which is 32.6 mA on each supply. Of the 3% drop target (36 mV), about 34 mV is
 therefore left to the chip grid from the pads down to TopMetal2. The eight SRAMs' share of the power
 (2.7 mW) comes from their Liberty views and is an estimate; the SRAM datasheet's typical read current is
 higher, and the chip should budget up to 160 mA a supply for each slot, as the block's grid is sized.
@@ -86,8 +111,9 @@ each slot to 0.30 ns in either direction, at every corner, and the chip-level co
 example as a ``set_max_skew`` style check or a latency window on the two port pins. A slot with more skew breaks
 those paths, and no slower clock cures it.
 
-Inside the block, the mean register clock arrival of ``clk_core`` is 3.2 ns after its port at the slow corner,
-and the ``clk_axi`` tree is balanced to it. The Liberty views carry these latencies in their arcs.
+Inside the block, the mean register clock arrival of ``clk_core`` is 2.71 ns after its port at the slow corner
+(1.69 ns at typical, 1.13 ns at fast), and the ``clk_axi`` tree is balanced to it (2.65 ns at slow). In
+release 1.2 it was about 3.2 ns. The Liberty views carry these latencies in their arcs.
 
 In scan shift all three clock ports run at 25 MHz.
 
@@ -143,8 +169,9 @@ Chain   Input             Output             Clock         Length (flops)
 Hand-off views
 --------------
 
-``make views`` writes the views below from release 1.2's routed database into ``build/rescaler_eco/views``,
-with a manifest of their sizes and SHA-256 sums. Each timing view and each SPEF is written in a session that loads only
+``make views`` writes the views below from release 1.3's routed database into
+``build/rescaler_low_power/views`` (release 1.2's into ``build/rescaler_eco/views`` with
+``RELEASE_VARIANT=eco``), with a manifest of their sizes and SHA-256 sums. Each timing view and each SPEF is written in a session that loads only
 its own corner, so that the fast view never takes the slow corner's clock-to-output.
 
 =================================  ==========================================================================
@@ -167,12 +194,22 @@ View                               Contents
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
 
+Release 1.3's views were written by ``make views`` in the working folder on a copy of run 48's build folder
+(commit cff0117), and their sums are kept in ``runs/views_manifest.txt``; its GDS is run 48's (SHA-256
+dc147078...). Every view of release 1.3 differs from release 1.2's, since the clock tree and the routing are
+new. Its LEF equals release 1.2's line for line apart from the antenna figures: the pins, their shapes and
+layers, the supply pins and the obstructions are the same (run 49, in which ``make eco-metal`` and ``make views
+RELEASE_VARIANT=eco`` rebuilt release 1.2's LEF with the SHA-256 of its manifest, 4a820966...). The
+``ANTENNAPARTIALMETALAREA`` figures of 243 lines differ, since the pin nets are routed again.
+
 Release 1.2's LEF, Liberty views, netlists and SDC views have the SHA-256 sums of release 1.1's. Its SPEFs
 differ from release 1.1's in ``net15013`` and the coupling of its neighbours, and its GDS is release 1.2's own
 (SHA-256 a11633af...). The sums from ``make views`` in run 42's clone (commit be38b1b) are kept in
-``runs/views_manifest.txt``.
+``runs/views_manifest_release_1_2.txt``.
 
-The GDS of release 1.2 has no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean. Nor has
+The GDS of release 1.3 has no marker under the kit's main DRC rules (sign-off of run 48), and LVS is clean.
+The kit's extra rules on it had not ended when release 1.3 was tagged (see Releases). The GDS of release 1.2 has
+no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean. Nor has
 it any under the kit's extra rules (the maximal deck and the main-rule parts, in one run of 6 h 20 min, which ended
 after release 1.2 was tagged). The GDS of release 1.1 has no marker under the main rules (run 41) nor under the
 extra rules (the maximal deck and the main-rule parts, in one run of 6 h 09 min; run record Extra DRC rules). The

@@ -70,6 +70,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 46   2367a75      rebuild    --           --        --            --            --        2     --            Low-power layout
 47   36e3f14 (h)  sign-off   +0.154       0.0       +0.023        --            0         2     1.437         Low-power layout
 48   cff0117      sign-off   +0.154       0.0       +0.023        --            0         2     1.437         Low-power layout
+49   cff0117      rebuild    --           --        --            --            --        2     --            Low-power layout
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -122,5 +123,6 @@ with an empty build folder, which rebuilt release 1.1's final database and relea
 sums. Run 47 is the first release run of the low-power configuration, which failed only on the missing figures
 record, on a machine that was then replaced. Run 48 is the low-power configuration's record run, from an empty
 build folder in a clean clone of e69b258, and its release-bar run on the same build folder at cff0117
-(release 1.3). Runs 45 to 48 record the power analysis and the low-power layout
+(release 1.3). Run 49 rebuilt releases 1.1 and 1.2 and release 1.2's views in the working folder, for the
+comparison of the two releases' LEF. Runs 45 to 49 record the power analysis and the low-power layout
 (``runs/r23_power_analysis.rst``).

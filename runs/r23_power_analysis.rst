@@ -346,3 +346,12 @@ markers in 0 report items" in 26 minutes on one core. ``make views`` there wrote
 1.3 and passed its own checks (254 signal pins; 470 port slacks within 0.02 ns at each corner) and their bad
 inputs. The kit's extra DRC rules were started on the same GDS at 16:38 on one core
 (``signoff/rescaler_low_power_extra_rules.toml``, about 6 h); their result is given in the Releases record.
+
+Run 49 is ``make eco-metal THREADS=8`` and then ``make views RELEASE_VARIANT=eco THREADS=4`` in the working
+folder at cff0117, from a copy of run 48's synthesis, floorplan and placement files (the same stage inputs as
+release 1.1's). It rebuilt release 1.1's final database with SHA-256 ac094507..., release 1.2's GDS with
+a11633af..., and release 1.2's LEF with the SHA-256 of its manifest (4a820966...). The probe of release 1.1's
+GDS again read "10 markers in 10 report items" on ``fanout15011``. Release 1.3's LEF (``make views`` above)
+equals release 1.2's once the lines with antenna figures are taken out of both (``grep -v ANTENNA`` and
+``diff``): no pin, shape, layer or obstruction differs. 243 lines of antenna figures differ.
+

@@ -52,7 +52,7 @@ written by run 48).
 | Cells | about 63,000 logic cells at SPAN 2 (specification, Size; the locked size gives 62,000) | 63,123 logic cells by sign-off's count, size check passing; 72,858 synthesized without ABC's buffers; 97,274 placed cells in the final database | 1.3, `rescaler_low_power`, run 48; run 9 |
 | Utilization, final, with the macros | <= 70% | 62.3% (own clock report) | 1.3, own check, run 48 |
 | Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | 1.3, `rescaler_low_power`, run 48 |
-| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port; LEF pins as release 1.2's | pass on release 1.3's final database (254 signal pins; 470 port slacks per corner); manifest in `runs/views_manifest.txt` | `make views` on run 48's database |
+| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port; LEF pins as release 1.2's | pass on release 1.3's final database (254 signal pins; 470 port slacks per corner); LEF equal to release 1.2's apart from antenna figures (run 49); manifest in `runs/views_manifest.txt` | `make views` on run 48's database |
 
 Each own check was also run on its bad input, which it rejected.
 

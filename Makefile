@@ -16,7 +16,7 @@ MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 FLOW_COMMON := flow/kit.tcl flow/common.tcl $(BLOCK_SETUP)
 SDC := constraints/$(BLOCK).sdc
 
-.PHONY: global-route eco final views check-views check-views-bad check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
+.PHONY: check-constraints-grade global-route eco final views check-views check-views-bad check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,6 +111,16 @@ check-constraints: $(BUILD)/$(CHECK_STAGE).odb
 		grep "^constraints:" $(BUILD)/check_constraints_$$mode.log; \
 	done
 
+# the 125 MHz grade's reading of the same SDC, with its own period setting, on the same database
+check-constraints-grade: $(BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p build/rescaler_125/checks
+	@for mode in func shift implement; do \
+		BLOCK=$(BLOCK)_125 BUILD_DIR=build/rescaler_125/checks CHECK_DATABASE=$(BUILD)/$(CHECK_STAGE).odb CHECK_MODE=$$mode \
+			$(OPENROAD) -log build/rescaler_125/checks/check_constraints_$$mode.log scripts/check_constraints.tcl > /dev/null \
+			|| { grep "FLOW FAIL" build/rescaler_125/checks/check_constraints_$$mode.log; exit 1; }; \
+		grep "^constraints:" build/rescaler_125/checks/check_constraints_$$mode.log; \
+	done
+
 check-constraints-bad: $(BUILD)/$(CHECK_STAGE).odb
 	@for case in unmatched_port unconstrained_output; do \
 		if CHECK_DATABASE=$(BUILD)/$(CHECK_STAGE).odb CHECK_MODE=func CHECK_SDC=tests/cases/$$case.sdc $(OPENROAD) scripts/check_constraints.tcl > $(BUILD)/check_constraints_$$case.log 2>&1; then \
@@ -202,6 +212,7 @@ gds: $(BUILD)/final.gds
 
 include eco/eco.mk
 include flow/rescaler_low_power/flow.mk
+include flow/rescaler_125/flow.mk
 
 # hand-off views: abstract, timing models and parasitics, one corner a session, then the constraints of each mode
 # the release that views, sign-off and the own checks judge: low_power is release 1.3's layout, eco release 1.2's
@@ -311,9 +322,12 @@ ci: $(ECO_BENCH)/design.json
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-constraints CHECK_STAGE=global_place
 	$(MAKE) check-constraints-bad CHECK_STAGE=global_place
+	$(MAKE) grade-bench
+	signoff run signoff/$(BLOCK)_125.toml --early $(BUILD)/global_place.odb -j $(THREADS) --out build/ci/early_125
+	$(MAKE) check-constraints-grade CHECK_STAGE=global_place
 	$(MAKE) check-reset-x check-reset-x-bad check-topmetal2-bad
 	$(MAKE) check-models check-models-bad
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # four-state reset simulation of the synthesized netlist: no control output is unknown after reset
 check-reset-x: $(BUILD)/synth.v

@@ -11,8 +11,14 @@ if {$sdc_mode ni {func shift implement}} {
 set shift [expr {$sdc_mode eq "shift"}]
 
 # clocks
-set core_period [expr {$shift ? 40.0 : 8.696}]
-set axi_period [expr {$shift ? 40.0 : 17.392}]
+# the functional clk_core period comes from one setting, core_period_ns: 8.696 ns for the 115 MHz grade (releases
+# 1.1 to 1.3) unless the caller sets it, 8.0 ns for the 125 MHz grade. clk_axi is clk_core divided by two outside
+# the block, so its period is twice that
+if {![info exists core_period_ns]} {
+    set core_period_ns 8.696
+}
+set core_period [expr {$shift ? 40.0 : $core_period_ns}]
+set axi_period [expr {$shift ? 40.0 : 2.0 * $core_period_ns}]
 set wr_period [expr {$shift ? 40.0 : 10.0}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period $axi_period [get_ports clk_axi]

@@ -14,7 +14,11 @@ set_routing_layers -signal $signal_layers
 if {[file exists [file join $block_dir place.tcl]]} {
     source [file join $block_dir place.tcl]
 }
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# a block's setup may add options, such as -timing_driven
+if {![info exists global_placement_options]} {
+    set global_placement_options {}
+}
+global_placement -density $place_density -pad_left 1 -pad_right 1 {*}$global_placement_options
 if {[info exists global_placement_blockages]} {
     foreach blockage $global_placement_blockages {
         odb::dbBlockage_destroy $blockage

@@ -11,4 +11,4 @@ read_db $::env(CHECK_DATABASE)
 set mode $::env(CHECK_MODE)
 read_constraints $mode
 check_constraints
-puts "constraints: $mode mode read from $sdc_file, every endpoint constrained"
+puts "constraints: $mode mode read from $sdc_file with clk_core at [get_property [get_clocks clk_core] period] ns, every endpoint constrained"

@@ -1,0 +1,174 @@
+The 125 MHz grade: analysis of release 1.3 at the grade's clocks, and the plan
+=============================================================================
+
+The display ASIC needs a faster grade of the same block in the same four slots: ``clk_core`` at 8.000 ns (half of
+a 250 MHz pixel clock), ``clk_axi`` at 16.000 ns (still ``clk_core`` divided by two), and everything else as the
+115 MHz grade states it (``signoff/rescaler_125.limits.toml``). This record times release 1.3's routed layout at
+those clocks (run 50), restates the SRAM read budget, gives each macro's room for a larger clock lead, lists the
+levers with their estimates, and states the plan that follows. The runs that carry the plan out are recorded
+below it.
+
+Method (run 50)
+---------------
+
+``scripts/grade_timing.tcl`` reads release 1.3's final database (run 48, SHA-256 8411b067…), the kit's Liberty
+of one corner, and run 48's sign-off parasitics of that corner (the sign-off's extraction, ``parasitics/*.spef``),
+and sources ``constraints/rescaler.sdc`` with ``core_period_ns`` set to 8.0: the locked uncertainties (0.26 ns
+setup, 0.05 ns hold, 0.30 ns more between ``clk_core`` and ``clk_axi``), the 5% derate and the port budgets as
+they stand. One corner is loaded in each session. It lists each endpoint's worst path, the clock arrival at every
+register and at each macro's A_CLK, and each macro's worst path from its data pins and into its inputs.
+``scripts/grade_analysis.py`` groups the endpoints and works out the leads.
+
+The same script at 8.696 ns gives +0.154 ns at ``u_step_generator.origin_recip_q[6]``, which is run 48's
+sign-off figure for the same layout, and +0.0235 ns of hold at the fast corner (sign-off: +0.023 ns).
+
+Setup at 8.000 ns, slow corner, functional mode
+-----------------------------------------------
+
+=========================  =========  =======  =========  =========  ==============================================
+Group                      Worst      Failing  Within     Within     Worst endpoint (from)
+                           (ns)                0.5 ns     1.0 ns
+=========================  =========  =======  =========  =========  ==============================================
+SRAM read                  -0.105     3        186        474        ``read_data[494]`` (bank 7, A_DOUT[46])
+SRAM inputs                +2.732     0        0          0          bank 2 A_DIN[36] (bank 0's ``write_data_q``)
+bank select and aligner    -0.307     5        10         15         bank 2 ``enable_q`` (``u_database.slot_read``)
+step generator             -0.542     64       254        432        ``origin_recip_q[6]`` (``line_start``)
+overlap accumulator        -0.123     6        128        243        ``last_low_q[47]`` (``aligned_px_cols[2]``)
+normalizer                 -0.437     34       50         52         ``product_q[68]`` (``recip[11]``)
+ports                      -0.460     7        20         22         active gate's enable (``ls_line[10]``)
+``clk_axi`` paths          -0.077     3        15         38         ``act_x_end[23]`` (``pend_desc[243]``)
+other                      -0.416     34       183        326        divider's ``step_y_q[1]`` (``window_q[0]``)
+all                        -0.542     156      846        1602
+=========================  =========  =======  =========  =========  ==============================================
+
+The total negative slack is -21.63 ns. "Within" counts the endpoints whose slack is below 0.5 or 1.0 ns, failing
+ones included. A group takes an endpoint by the first rule that fits, in this order: a path from a macro's data
+pins, a path into a macro's pins, a path launched or captured by ``clk_axi``, a path from or to a port, and then
+the endpoint's unit (``u_database`` and ``u_window_aligner``; ``u_step_generator``; ``u_horizontal_accumulator``
+and ``u_vertical_accumulator``; ``u_normalizer``). "Other" is mostly the descriptor commit's divider, the write
+FIFO's read side and the output register.
+
+By clock pair: ``clk_core`` to ``clk_core`` -0.542 ns (153 failing), ``clk_axi`` to ``clk_core`` -0.078 ns (3),
+``clk_core`` to ``clk_axi`` +1.498 ns, ``clk_axi`` to ``clk_axi`` +2.492 ns, ``clk_wr`` to ``clk_wr`` +0.995 ns.
+The bounded paths do not follow the period: the crossings of the write FIFO keep +5.527 ns (``clk_wr`` to
+``clk_core``) and +5.707 ns (``clk_core`` to ``clk_wr``) against the 8.0 ns bound, and the raw resets +1.498 ns.
+
+Shift mode keeps its 40 ns clocks, so it is as at release 1.3: setup +5.527 ns at the slow corner and hold
++0.0235 ns at the fast corner. Functional hold at the fast corner does not depend on the period: +0.0235 ns
+(``u_vertical_accumulator.middle_sum_q[34]``, its scan input).
+
+What the worst paths spend (slow corner, from each path's full report):
+
+- **Step generator**: from ``line_start`` through its fanout tree (8 buffers), the origin selection (5 gates), and
+  five sg13g2_buf_4 wire buffers in series (1.25 ns) to a register far from its logic.
+- **Active clock gate's enable**: ``ls_line[10]`` arrives 3.9 ns after the mean register clock (2.84 ns), and
+  its compare with line 0 passes 7 fanout buffers of ``ls_line`` and 7 gates (2.40 ns). The gate's own clock pin
+  sits at 1.16 ns, high in the tree above its branch, so its check falls 1.68 ns earlier than the registers'.
+- **Normalizer**: the multiplier's operand fanout (0.9 ns of buffers from ``recip[11]``) and 25 levels of adder
+  logic.
+- **Divider**: the selection of a window's step by ``window_q`` drives four sg13g2_buf_2 in series (1.8 ns) and
+  three wire buffers.
+- **Bank enable**: from ``u_database.slot_read`` to bank 2's ``enable_q`` across the die, with 13 wire buffers
+  (2.9 ns, most of them sg13g2_buf_2 and sg13g2_buf_4).
+- **clk_axi to clk_core**: three sg13g2_dlygate4sd3_1 hold cells (1.9 ns) on the same path as the carry chain
+  of the window's end, put there for the 0.35 ns hold uncertainty between the two clocks.
+
+SRAM read budget at 8.000 ns
+----------------------------
+
+In the form of the specification's table (Clock structure):
+
+==========================================================  ==========
+Term                                                        Time (ns)
+==========================================================  ==========
+A_CLK to A_DOUT, with the 5% late derate                    6.94
+enable multiplexer of the read register (nand2, o21ai)      0.30
+wire from the data pin to the multiplexer                   0.05
+setup of the read register                                  0.36
+setup uncertainty                                           0.26
+sum                                                         7.91
+==========================================================  ==========
+
+Against 8.000 ns this leaves 0.09 ns, from which the derates of the two clock paths take about 0.3 ns: the read
+misses by about 0.2 ns with no lead, and the lead must carry it. In the layout the data pin's buffer and the long
+wire to the multiplexer take about 0.75 ns more (bank 7: 0.36 ns in the pin buffer and 0.39 ns in a wire buffer),
+so each macro needs a lead of about 1.0 ns at the slow corner; release 1.3 gives 0.59 to 1.21 ns.
+
+Clock lead and its room, by macro
+---------------------------------
+
+Arrivals are the latest rising edge at the slow corner and the earliest at the fast corner; the lead is the mean
+``clk_core`` register arrival (2.840 ns slow, 1.073 ns fast) less the macro's A_CLK arrival.
+
+======  ==========  =========  ==========  =========  ========  ========  ==========  ======
+Bank    A_CLK slow  Lead slow  A_CLK fast  Lead fast  Read      Inputs    Read hold   Room
+        (ns)        (ns)       (ns)        (ns)       (ns)      (ns)      fast (ns)   (ns)
+======  ==========  =========  ==========  =========  ========  ========  ==========  ======
+0       1.775       1.064      0.689       0.383      +0.536    +4.170    +1.835      2.17
+1       2.245       0.594      0.871       0.202      +0.249    +4.598    +1.992      2.60
+2       1.631       1.209      0.633       0.440      +0.458    +2.732    +1.820      0.73
+3       1.867       0.972      0.732       0.341      +0.285    +2.945    +1.903      0.94
+4       2.069       0.770      0.808       0.265      +0.311    +4.564    +1.871      2.56
+5       2.070       0.769      0.808       0.264      +0.314    +4.565    +1.876      2.57
+6       2.180       0.659      0.842       0.231      -0.000    +3.563    +1.930      1.56
+7       2.048       0.791      0.802       0.271      -0.105    +4.866    +1.940      2.87
+======  ==========  =========  ==========  =========  ========  ========  ==========  ======
+
+"Read" is the worst setup slack from the macro's data pins, "Inputs" the worst into its address, data, mask,
+enable and BIST pins, and "Read hold" the worst hold slack at the fast corner from its data pins. A further lead
+of L at the slow corner takes L from the inputs' setup slack and about 0.36 L (the ratio of the fast lead to the
+slow one) from the read hold slack. The inputs must keep the 2.0 ns that the specification reserves for them, so
+they bind first ("Room", the inputs' slack less 2.0 ns). The read registers' hold would bind only after about
+5 ns. Banks 2 and 3 have the least room (0.73 and 0.94 ns), because their worst input is write data from a
+register that synthesis shares with bank 0 across the spine (bank 0's ``write_data_q[36]`` to bank 2's
+A_DIN[36]). The tree bounds the lead as well: A_CLK cannot arrive before the root buffer's output (about 0.42 ns
+slow) plus the wire along the channel, so no macro can lead by more than about 2.2 ns.
+
+Levers
+------
+
+=====================================================  ==================================================  ===========
+Lever                                                  Estimate                                            Cycles
+=====================================================  ==================================================  ===========
+Larger macro clock lead (the tree stage's rule: 0.5    +0.4 to +0.6 ns on the read group (banks 1, 3, 4 to     0
+ns, plus the read's shortfall against 1.0 ns, as far   7 to about 1.3 ns of lead); the rule keeps the inputs'
+as the inputs keep 2.0 ns, judged at 8.0 ns)           2.0 ns, and read hold keeps 1.6 ns or more
+Data pin buffer (sg13g2_buf_4 to buf_8) and the read   0.1 to 0.3 ns on the read paths; needed only if the     0
+register's multiplexer (data on its fast input)        lead falls short
+Read registers beside the data pins                    0.4 to 0.75 ns on the read paths, but 11 to 20% more    0
+                                                       placed wire and 11,198 overflows at global route
+                                                       (run 30): not used
+Placement at 8.0 ns, timing-driven, with repair at     the wire-buffer chains of the step generator,           0
+8.0 ns at every stage                                  divider and bank enable (1.0 to 2.9 ns each) and the
+                                                       weak fanout buffers: 0.3 to 0.8 ns on those groups
+Sizing and repair at 8.0 ns after the tree and at      the 0.35 ns hold uncertainty's delay cells on           0
+global route (the flow's stages, with the period       ``clk_axi`` to ``clk_core`` paths, the normalizer's
+setting)                                               operand fanout: 0.1 to 0.5 ns
+RTL stage in the normalizer's multiply                 closes the normalizer (25 levels) outright              +1
+RTL stage between the line strobe and the active       closes the active gate's enable outright; the set       +1
+gate (line 0's compare registered)                     then applies one line later unless the render
+                                                       pipeline moves with it
+RTL stage in the step generator's origin selection     closes the step generator's origins outright            +1
+=====================================================  ==================================================  ===========
+
+The first pair leaves 13 cycles after the strobe (run 48), against a bar of 14, so at most one RTL stage on the
+strobe's path fits.
+
+Plan
+----
+
+1. **A grade flow of its own** (``flow/rescaler_125``, build folder ``build/rescaler_125``, 8 threads pinned),
+   from release 1.1's floorplan database: same outline, pins, pin order, straps and feed points. The constraints
+   take the period from one setting, ``core_period_ns`` in the grade's flow setup, which the make file reads
+   for the bench's design file too; ``signoff/rescaler_125.toml`` sets the same variable for sign-off's modes,
+   and sign-off compares the clocks with the locked limits.
+2. **Placement at 8.0 ns**, timing-driven, with the flow's repairs at 8.0 ns, to take the wire-buffer chains out
+   of the step generator, divider and bank-enable paths.
+3. **The low-power tree** (sg13g2_buf_4 leaves, sg13g2_buf_8 branches, 60 um clusters), with the macro clock
+   lead rule as it stands; judged at 8.0 ns, its read shortfalls give the leads the table above asks for.
+4. **Repair after the tree and at global route at 8.0 ns**, with the same margins. Judge at the tree and at global
+   route; route only with no overflow and a slack within 0.1 ns of met.
+5. **ECO on the routed database** with the extracted parasitics, as release 1.3's stage, for what is left.
+6. **RTL only if a group stays negative after 2 to 5**, and then one stage at most on the strobe's path.
+7. Power: release 1.3's 39.1 mW times 8.696/8.0 is 42.5 mW, plus about 1 mW for the repairs at the shorter
+   period, against the 52.0 mW goal.

@@ -286,13 +286,16 @@ check-feed-points: $(BUILD)/floorplan.odb
 		|| { echo "signoff/$(BLOCK).power.toml is stale: regenerate it with scripts/feed_points.tcl"; exit 1; }
 
 # the whole sign-off of the release, then the project's own checks on it; every part runs, and any failure fails.
-# RELEASE_VARIANT=eco judges release 1.2. Release 1.1's own configuration runs on its database as
+# RELEASE_VARIANT=eco judges release 1.2, and RELEASE_VARIANT=125 the 125 MHz grade. Release 1.1's own
+# configuration runs on its database as
 # signoff run signoff/$(BLOCK).toml.
 OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 check-topmetal2-bad \
 	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/$(BLOCK)_$(RELEASE_VARIANT).toml
-signoff: $(RELEASE)/final.gds $(ECO_BENCH)/design.json
+# the grade's bench file carries its clock periods; the 115 MHz releases use release 1.2's bench file
+SIGNOFF_BENCH := $(if $(filter 125,$(RELEASE_VARIANT)),$(GRADE)/bench/design.json,$(ECO_BENCH)/design.json)
+signoff: $(RELEASE)/final.gds $(SIGNOFF_BENCH)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_$(RELEASE_VARIANT) || status=1; \
 	for check in $(OWN_CHECKS); do \

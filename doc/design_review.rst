@@ -319,3 +319,107 @@ is judged on the run named in the last column.
      - low
      - The power figure that counts is sign-off's, from its own workload simulation of the final netlist.
      - sign-off ``power`` and the ``power_mw`` goal of the closing run. Run 48: 39.085 mW, goal passes
+
+Findings on the 125 MHz grade's plan
+------------------------------------
+
+A reading of the specification and of the grade's plan (record The 125 MHz grade, Plan) against the grade's
+clocks found the cases below. The last column names the check or run that covers each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The plan's room for a larger macro lead took the whole input slack (2.7 to 4.9 ns), while the
+       specification keeps 2.0 ns of it for the address, data and control inputs. With that reserve, banks 2
+       and 3 have 0.73 and 0.94 ns of room on release 1.3's layout.
+     - medium
+     - The record states the room less the reserve. The tree stage's rule already stops each lead where the
+       macro's inputs reach 2.0 ns, and reports each macro's read and input slack with its lead.
+     - the tree stage's macro clock report and sign-off ``slack`` (setup into the macro pins) of the grade's
+       runs
+   * - 39
+     - Synthesis shares one write data register between banks 0 and 2, so bank 2's A_DIN[36] is fed across
+       the spine, and that path limits the east banks' lead.
+     - low
+     - None in the netlist, whose logic stays release 1.1's. The lead rule keeps the reserve on that path as on
+       any other input.
+     - the tree stage's macro clock report (input slack by macro) of the grade's runs
+   * - 40
+     - At 8.0 ns each clock phase is 4.0 ns, and the macros' own clock buffers and the render branch's root
+       delays can distort the duty cycle, while the analysis reported setup and hold only.
+     - medium
+     - Sign-off times the minimum period and pulse width of every clock pin, the macros' A_CLK included, at
+       every corner, with no exception on them.
+     - sign-off ``slack`` and ``clocks`` of the grade's closing run
+   * - 43
+     - The render gate's and the pending gates' enable checks are not in the analysis, and a late enable at
+       the render gate would move its stop by an edge.
+     - medium
+     - Sign-off times the gating checks of all ten gates in both modes, and no exception covers them. The
+       locked bench checks the render clock's stop rule on the RTL and both netlists at the grade's period.
+     - sign-off ``slack``, ``bench`` and ``gatesim`` of the grade's closing run
+   * - 44
+     - Three RTL levers (normalizer, active gate, step generator) each cost the one spare cycle between the
+       strobe and the first pair, so two of them would break the 14-cycle bar.
+     - medium
+     - The plan takes physical levers first and at most one stage on the strobe's path. A stage in the
+       divider's step selection is off that path and costs no latency.
+     - the bench's workload figures (first pair, pixels a cycle) of the grade's closing run
+   * - 45
+     - The write FIFO's pointer crossings are bounded at 8.0 ns, which now equals the interval at which the
+       read pointer can change, so the bound alone no longer keeps a Gray pointer's bits within one step.
+     - medium
+     - The bound stays at the specification's 8.0 ns. The spread of a pointer's bits is at most the latest
+       arrival among them, which the record of each judged layout states (release 1.3 at 8.0 ns: the
+       crossings keep +5.527 and +5.707 ns, so every bit arrives within 2.5 ns).
+     - sign-off ``slack`` (bounded paths) and ``crossings`` of the grade's closing run, with the worst crossing
+       arrival in its record
+   * - 46
+     - The grade's own placement stitches every chain again, and release 1.3's worst hold is a scan input with
+       23.5 ps.
+     - medium
+     - Placement stitches eight chains by location, one clock each, with no chain ending on a synchronizer,
+       and every repair works with the scan enable free, so shift paths are repaired with the functional ones.
+     - ``check-scan-shift``, sign-off ``slack`` (hold, both modes) and ``crossings`` of the grade's closing run
+   * - 47
+     - One period setting would give ``clk_axi`` 80 ns in shift mode, or make the 8.0 ns bounds follow the
+       period.
+     - low
+     - None needed: the constraints set 40 ns on every clock in shift mode and derive ``clk_axi`` from the
+       setting in the functional modes only, and the bounds stay 8.0 ns.
+     - ``make check-constraints-grade`` in CI (``clk_core`` at 8.0, 40.0 and 8.0 ns in the func, shift and
+       implement modes) and sign-off ``sdc`` against the grade's limits
+   * - 48
+     - The shared constraints file and a placement option hook change for the grade, which could change what
+       releases 1.1 to 1.3 build.
+     - high
+     - The setting defaults to 8.696 ns and the hook adds nothing unless a block's setup sets it. Release
+       1.1's floorplan and placement databases were rebuilt with both changes to their former SHA-256 sums.
+     - the rebuild of releases 1.1 to 1.3 from an empty build folder after the grade's flow has landed
+   * - 49
+     - Power at 125 MHz is release 1.3's figure scaled, not a figure of the grade's layout.
+     - medium
+     - The figure that counts is sign-off's, from the grade's workload run at 8.0 ns on its final netlist,
+       against the ``power_mw`` goal of 52.0 mW. The grade keeps the low-power tree's sg13g2_buf_4 leaves.
+     - sign-off ``power`` and ``goals`` of the grade's closing run
+   * - 50
+     - The analysis timed release 1.3 while the grade starts from release 1.1's floorplan database.
+     - low
+     - None needed: releases 1.1 to 1.3 have the same synthesized netlist and floorplan, and release 1.3 was
+       placed as release 1.1. The grade's frozen items are judged against that floorplan database.
+     - sign-off ``frozen`` (ports, logic, pins, pin order, outline) of the grade's closing run
+   * - 51
+     - The integration notes give reset lengths in 115 MHz cycles, and the supply current, chain lengths and
+       port cells change with a new layout.
+     - medium
+     - The integration notes of the grade give its clocks, the reset lengths in its cycles (300 ns is 38
+       ``clk_core`` and 19 ``clk_axi`` cycles), its supply current, insertion delays and Liberty views.
+     - ``make views`` of the grade's release and its view checks (each model within 0.02 ns of the block at
+       every data port)

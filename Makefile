@@ -218,16 +218,18 @@ include flow/rescaler_125/flow.mk
 # the release that views, sign-off and the own checks judge: low_power is release 1.3's layout, eco release 1.2's
 RELEASE_VARIANT ?= low_power
 RELEASE := build/$(BLOCK)_$(RELEASE_VARIANT)
+# the grade's views are timed at its own clocks, from its flow setup
+VIEW_BLOCK := $(if $(filter 125,$(RELEASE_VARIANT)),$(BLOCK)_125,$(BLOCK))
 VIEWS := $(RELEASE)/views
 VIEW_CHECKS := $(RELEASE)/view_checks
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-$(VIEWS)/$(BLOCK).%.lib: $(RELEASE)/final.odb flow/views.tcl $(SDC)
+$(VIEWS)/$(BLOCK).%.lib: $(RELEASE)/final.odb flow/views.tcl flow/$(VIEW_BLOCK)/setup.tcl $(SDC)
 	@mkdir -p $(VIEWS)
-	$(call run_stage,views_$*,BUILD_DIR=$(RELEASE) VIEW_CORNER=$* $(OPENROAD) -log $(RELEASE)/views_$*.log flow/views.tcl,$(RELEASE))
+	$(call run_stage,views_$*,BLOCK=$(VIEW_BLOCK) BUILD_DIR=$(RELEASE) VIEW_CORNER=$* $(OPENROAD) -log $(RELEASE)/views_$*.log flow/views.tcl,$(RELEASE))
 
-$(VIEWS)/$(BLOCK).%.sdc: $(VIEWS)/$(BLOCK).slow.lib $(VIEWS)/$(BLOCK).fast.lib flow/sdc_view.tcl $(SDC)
-	$(call run_stage,views_sdc_$*,BUILD_DIR=$(RELEASE) VIEW_MODE=$* $(OPENROAD) -log $(RELEASE)/views_sdc_$*.log flow/sdc_view.tcl,$(RELEASE))
+$(VIEWS)/$(BLOCK).%.sdc: $(VIEWS)/$(BLOCK).slow.lib $(VIEWS)/$(BLOCK).fast.lib flow/sdc_view.tcl flow/$(VIEW_BLOCK)/setup.tcl $(SDC)
+	$(call run_stage,views_sdc_$*,BLOCK=$(VIEW_BLOCK) BUILD_DIR=$(RELEASE) VIEW_MODE=$* $(OPENROAD) -log $(RELEASE)/views_sdc_$*.log flow/sdc_view.tcl,$(RELEASE))
 
 # the abstract with each signal pin's antenna figures (gate, diffusion and wire area inside the block)
 $(VIEWS)/$(BLOCK).lef: $(VIEWS)/$(BLOCK).slow.lib scripts/lef_antenna.py
@@ -243,7 +245,7 @@ views: $(VIEWS)/$(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(BLOCK).
 	@cat $(VIEWS)/manifest.txt
 
 # the abstract against the layout, and each timing model against the block's own timing at its ports
-liberty_check = VIEW_SDC=$(SDC) VIEW_LIBRARY=$(1) VIEW_PORTS=$(VIEW_CHECKS)/$(BLOCK).$(2).ports.txt \
+liberty_check = $(if $(filter 125,$(RELEASE_VARIANT)),VIEW_CORE_PERIOD_NS=$(GRADE_PERIOD_NS)) VIEW_SDC=$(SDC) VIEW_LIBRARY=$(1) VIEW_PORTS=$(VIEW_CHECKS)/$(BLOCK).$(2).ports.txt \
 	VIEW_WRAPPER=$(VIEW_CHECKS)/$(BLOCK)_wrapper.v sta -no_init -no_splash -exit checks/liberty_view_check.tcl
 check-views:
 	$(PYTHON_EXE) checks/lef_view_check.py $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK).gds

@@ -43,6 +43,9 @@ proc set_driving_cell {args} {}
 proc set_load {args} {}
 set ::clock_tree_built 0
 set sdc_mode func
+if {[info exists ::env(VIEW_CORE_PERIOD_NS)]} {
+    set core_period_ns $::env(VIEW_CORE_PERIOD_NS)
+}
 source $sdc
 rename set_driving_cell {}
 rename set_load {}

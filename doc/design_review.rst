@@ -358,6 +358,26 @@ clocks found the cases below. The last column names the check or run that covers
      - Sign-off times the minimum period and pulse width of every clock pin, the macros' A_CLK included, at
        every corner, with no exception on them.
      - sign-off ``slack`` and ``clocks`` of the grade's closing run
+   * - 41
+     - Three ``clk_axi`` to ``clk_core`` paths miss by 0.077 ns at 8.0 ns on release 1.3. They carry three
+       sg13g2_dlygate4sd3_1 (1.9 ns) for the 0.35 ns hold uncertainty between the clocks, and ``clk_axi``
+       trails ``clk_core`` by up to 0.3 ns at the slow corner, which the shorter period no longer spares.
+     - high
+     - The grade's tree stage counts the ``clk_axi`` root cells on its own trees at 8.0 ns, and the repairs after
+       the tree see both clocks' real arrivals (run 51: 8 root cells, ``clk_axi`` 0.071 ns ahead of
+       ``clk_core`` at the slow corner and level at the fast one).
+     - sign-off ``slack`` (setup from ``clk_axi`` to ``clk_core`` at the slow corner, hold both ways at the fast
+       corner) of the grade's closing run
+   * - 42
+     - The active descriptors' clock gate misses its enable check by 0.460 ns at 8.0 ns on release 1.3.
+       ``ls_line`` arrives 3.9 ns after the mean register clock and passes 7 fanout buffers and 7 gates, while
+       the gate's clock pin sits 1.68 ns ahead of the registers. An RTL stage that registers line 0's compare
+       would apply the set one line late, which the specification forbids.
+     - high
+     - No RTL stage. The repairs after the tree and at global route time the gating check with the gate's real
+       clock arrival at 8.0 ns and rebuffer ``ls_line``'s fanout, and the ECO stage repairs what is left on the
+       extracted routes.
+     - sign-off ``slack`` (gating checks) and the bench's ``test=commit`` of the grade's closing run
    * - 43
      - The render gate's and the pending gates' enable checks are not in the analysis, and a late enable at
        the render gate would move its stop by an edge.

@@ -71,6 +71,10 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 47   36e3f14 (h)  sign-off   +0.154       0.0       +0.023        --            0         2     1.437         Low-power layout
 48   cff0117      sign-off   +0.154       0.0       +0.023        --            0         2     1.437         Low-power layout
 49   cff0117      rebuild    --           --        --            --            --        2     --            Low-power layout
+50   (i)          analysis   -0.542       -21.6     +0.024        --            --        2     --            The 125 MHz grade
+51   61ef761      placement  -0.449       -20.2     +0.050        --            --        2     1.283         The 125 MHz grade
+51   61ef761      cts        -0.333       -0.4      +0.050        --            --        2     1.350         The 125 MHz grade
+51   61ef761      global rt  -0.308       -1.3      +0.047        0             --        2     1.358         The 125 MHz grade
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -81,6 +85,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 (f) a branch commit, not on main: the grid change at the channel mouths, which the flow did not take.
 (g) tree settings tried in the working folder before commit 2367a75, which took run 44's.
 (h) begun at 73c5330; the clone was moved on to 36e3f14 while its route stage ran (see the record).
+(i) release 1.3's final database (run 48) timed at the 125 MHz grade's clocks, with run 48's sign-off parasitics.
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
@@ -126,3 +131,7 @@ build folder in a clean clone of e69b258, and its release-bar run on the same bu
 (release 1.3). Run 49 rebuilt releases 1.1 and 1.2 and release 1.2's views in the working folder, for the
 comparison of the two releases' LEF. Runs 45 to 49 record the power analysis and the low-power layout
 (``runs/r23_power_analysis.rst``).
+
+Runs 50 and later are the 125 MHz grade (``runs/r24_grade_analysis.rst``), with ``clk_core`` at 8.0 ns in
+every row. Run 50 times release 1.3's final database at the grade's clocks. Run 51 is the grade's flow in the
+working folder at its pinned 8 threads.

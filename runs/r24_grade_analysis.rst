@@ -172,3 +172,44 @@ Plan
 6. **RTL only if a group stays negative after 2 to 5**, and then one stage at most on the strobe's path.
 7. Power: release 1.3's 39.1 mW times 8.696/8.0 is 42.5 mW, plus about 1 mW for the repairs at the shorter
    period, against the 52.0 mW goal.
+
+Attempt A (run 51)
+------------------
+
+The grade's flow at commit 61ef761 in the working folder: release 1.1's floorplan database (SHA-256
+3c1ecc52…), timing-driven global placement at 8.0 ns, the flow's repairs at 8.0 ns, the low-power tree with the
+macro lead rule as it stands, and global route with repair. Every stage ran at the grade's pinned 8 threads.
+Slack is ``clk_core`` setup at the slow corner and hold at the fast corner, on placement estimates through the
+tree stage and on global routes at the global route, as the stages report them.
+
+=================  ==========  ==========  ========  =========  ===========  ===================  ============
+Stage              WNS (ns)    TNS (ns)    Failing   Hold (ns)  Cell area    ``clk_core`` spread  Mean arrival
+                                                                (um2)        (ns)                 (ns)
+=================  ==========  ==========  ========  =========  ===========  ===================  ============
+release 1.1 place  -0.393      -0.97       5         +0.050     1,349,480    --                   --
+(8.696 ns)
+place              -0.449      -20.20      173       +0.050     1,283,218    --                   --
+cts                -0.333      -0.44       2         +0.050     1,349,669    0.568                2.747
+global route       -0.308      -1.26       13        +0.047     1,358,351    0.605                2.633
+=================  ==========  ==========  ========  =========  ===========  ===================  ============
+
+The tree stage's rule gave leads of 1.27 to 1.80 ns, which its estimates put at the read shortfalls of banks 2,
+3 and 6 (-0.29 to -0.26 ns before the extra lead) with 3.9 ns or more left on every macro's inputs:
+
+======  ============  ===========  ==========  ============
+Bank    Read (ns)     Inputs (ns)  Lead (ns)   A_CLK (ns)
+======  ============  ===========  ==========  ============
+0       +0.161        +5.171       1.339       1.537
+1       +0.163        +5.174       1.337       1.537
+2       -0.288        +3.871       1.788       1.027
+3       -0.264        +3.873       1.764       1.027
+4       +0.234        +5.650       1.266       1.523
+5       +0.111        +5.335       1.389       1.314
+6       -0.302        +4.358       1.802       1.012
+7       +0.116        +4.230       1.384       1.457
+======  ============  ===========  ==========  ============
+
+Read and input slack are the tree stage's estimates before the extra lead, and A_CLK the arrival after it,
+against a mean register arrival of 2.745 ns. ``clk_axi`` took 8 root cells, which left it 0.071 ns ahead of
+``clk_core`` at the slow corner and level at the fast one. Global route ended without overflow, so the layout
+went on to detailed routing.

@@ -296,12 +296,14 @@ OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/$(BLOCK)_$(RELEASE_VARIANT).toml
 # the grade's bench file carries its clock periods; the 115 MHz releases use release 1.2's bench file
+# the clock report's bad input without a tree: the grade's own placement database, release 1.1's for the others
+RELEASE_UNBUILT := $(if $(filter 125,$(RELEASE_VARIANT)),UNBUILT_DATABASE=$(GRADE)/place.odb)
 SIGNOFF_BENCH := $(if $(filter 125,$(RELEASE_VARIANT)),$(GRADE)/bench/design.json,$(ECO_BENCH)/design.json)
 signoff: $(RELEASE)/final.gds $(SIGNOFF_BENCH)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_$(RELEASE_VARIANT) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RELEASE)/final.odb \
+		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RELEASE)/final.odb $(RELEASE_UNBUILT) \
 			CHECK_SPEF=build/signoff/$(BLOCK)_$(RELEASE_VARIANT)/parasitics/slow_1p08V_125C.spef > $(RELEASE)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \

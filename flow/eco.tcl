@@ -70,6 +70,24 @@ foreach {net_name cell} $eco_root_delays {
         -net_name ${net_name}_root_delay_net -location [list [um $x] [um $y]]
     puts "eco: $cell at the root of $net_name, beside [$driver getName]"
 }
+# delays ahead of a listed clock gate's clock pin: they move its branch as a root delay does, and the check of the
+# gate's enable with it
+if {[info exists eco_gate_clock_delays]} {
+    foreach {gate cell} $eco_gate_clock_delays {
+        set inst [$block findInst $gate]
+        if {$inst eq "NULL"} {
+            fail "eco: no clock gate $gate for a delay"
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "eco: the clock gate $gate has no connected CLK pin"
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins [get_pins $gate/CLK] -buffer_cell $cell -buffer_name ${gate}_clock_delay \
+            -net_name ${gate}_clock_delay_net -location [list [um $x] [um $y]]
+        puts "eco: $cell ahead of $gate/CLK"
+    }
+}
 report_clock_arrivals
 file rename -force [file join $out eco_clocks.rpt] [file join $out eco_delayed_clocks.rpt]
 

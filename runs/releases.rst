@@ -11,8 +11,10 @@ numbers are those of the run table.
 =============================================  ======================  ======================  ======================  ======================
 Figure                                         Release 1.0             Release 1.1             Release 1.2             Release 1.3
 =============================================  ======================  ======================  ======================  ======================
+Tag                                            none                    ``v1.1``                ``v1.2``                ``v1.3``
 Layout (run, commit)                           run 35, 8e87ea1         run 41, 802c8b0         run 42, be38b1b         run 48, e69b258
-Release-bar run (commit, jobs)                 84e4639, 7              b09f45f, 4              be38b1b, 8              cff0117, 6
+Commit judged by the release-bar run (jobs)    84e4639, 7              b09f45f, 4              be38b1b, 8              cff0117, 6
+Commit that landed the release                 --                      b20ed15                 0bfa6b1                 bb2e252 (c)
 Sign-off verdict                               SIGNOFF FAIL            SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS
 ``clk_core`` setup, slow, extracted            -1.167 ns               +0.104 ns               +0.104 ns               +0.154 ns
 ``clk_core`` skew, own clock report            0.652 ns                0.476 ns                0.476 ns                0.483 ns
@@ -24,6 +26,10 @@ Extra DRC rules                                no result               0 markers
 
 (a) 26 of 30 in the runs in which the tool proved mutant 3 equivalent, 25 of 30 in the others.
 (b) started on release 1.3's GDS at 16:38 on 28 December, on one core; see Release 1.3.
+(c) 1b34bf6, the next commit, adds release 1.3's integration notes to it.
+
+A clone need not carry the tags, so each release is named here by its commits as well: the commit whose files
+its release-bar run judged, and the commit that landed the release's records.
 
 Release 1.3
 -----------

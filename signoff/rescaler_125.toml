@@ -12,11 +12,14 @@ synth = "build/rescaler/synth.v"
 odb = "build/rescaler_125/final.odb"
 gds = "build/rescaler_125/final.gds"
 
-# the grade keeps release 1.1's logic, ports, pins, pin order and outline, and has a placement, clock tree and
-# routing of its own from release 1.1's floorplan on
+# the grade keeps release 1.1's ports, pins, pin order and outline, and has a placement, scan stitching, clock tree
+# and routing of its own from release 1.1's floorplan on. logic is not kept against this start: the floorplan-stage
+# database holds the scan flip-flops before the placement stage stitches their chains by location, so every
+# register's scan inputs differ from it (run 52: 8,059 registers, "its cell or an input differs"). The grade's
+# logic is the released RTL's: equiv and rtl prove the final netlist against the synthesized netlist and the RTL.
 [frozen]
 start = "build/rescaler/floorplan.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the same block in the same four channel slots at 125 MHz: a placement, clock tree and routing of its own at the grade's clocks"
 
 [[mode]]

@@ -11,6 +11,54 @@ everything routed after it. Release 1.2 (run 42), the metal-only ECO of release 
 1.0 (run 35) has the same outline, pins, supply straps and port budgets; it drew 59.8 mW on the same workload,
 with 1.87 mV of drop on ``VDD`` and 1.43 mV on ``VSS``.
 
+What changes for the chip from release 1.3 to release 2.0
+---------------------------------------------------------
+
+Release 2.0 is the 125 MHz grade of the same block, for the same four slots; release 1.3 stays the 115 MHz
+hand-off. Release 2.0 keeps release 1.1's RTL, logic, floorplan, outline, pins, pin order, supply straps, feed
+points and port budgets, and has a placement, scan stitching, clock tree and routing of its own at the grade's
+clocks (run 56 of the run table, judged by ``signoff/rescaler_125.toml``).
+
+==============================  ============================  ============================
+Item                            release 1.3 (run 48)          release 2.0 (run 56)
+==============================  ============================  ============================
+``clk_core``, functional        8.696 ns (115 MHz)            8.000 ns (125 MHz)
+``clk_axi``, functional         17.392 ns                     16.000 ns, ``clk_core`` / 2
+``clk_wr``, functional          10 ns                         10 ns
+every clock in shift            40 ns                         40 ns
+cycle counts at the ports       --                            unchanged: the first pair 13
+                                                              cycles after the strobe, two
+                                                              pixels a cycle
+power on the workload, a slot   39.1 mW at 115 MHz            {P} mW at 125 MHz
+mean current, each supply       32.6 mA                       {I} mA
+static drop, VDD / VSS          1.09 / 0.98 mV                {DROP}
+``clk_core`` register arrival   2.442 to 2.925 ns, mean 2.706 {CORE}
+``clk_axi`` register arrival    2.564 to 2.847 ns, mean 2.652 {AXI}
+``clk_wr`` register arrival     0.779 to 0.818 ns, mean 0.801 {WR}
+outline, pins, LEF pin shapes   --                            unchanged; antenna figures
+                                                              differ
+port budgets                    --                            the same nanoseconds
+resets, 300 ns low              35 ``clk_core``, 18           38 ``clk_core``, 19
+                                ``clk_axi``, 30 ``clk_wr``    ``clk_axi``, 30 ``clk_wr``
+                                cycles                        cycles
+==============================  ============================  ============================
+
+Arrivals are at the slow corner, from the port to the register clock pins (own clock report, midway between
+the early and late arrival). The port budgets count from the mean register clock arrival, so they keep their
+nanoseconds, and each is a larger share of the shorter period: ``ls_*`` inputs 3.9 of 8.0 ns, ``px_*``
+outputs 3.5 of 8.0 ns, ``s_axi_*`` 9.6 of 16.0 ns. The chip's logic on those ports must meet the same budgets
+at the faster clocks. The strobe-to-first-pair latency of 13 cycles is 104 ns at 8.0 ns (113 ns at 8.696 ns).
+The ``clk_core`` and ``clk_axi`` ports of a slot must still be within 0.30 ns of each other in either
+direction; at a 16 ns ``clk_axi`` period that skew is the same share of the paths between the two as before.
+
+Release 2.0's Liberty views are written at the grade's clocks (``clk_core`` 8.0 ns, ``clk_axi`` 16.0 ns), one
+corner a session, from its own final database. Their arcs count from the clock ports, so they move with the
+insertion delay: earlier by about 0.26 ns for ``clk_core`` and 0.20 ns for ``clk_axi``, and later by about
+0.05 ns for ``clk_wr`` at the slow corner, against release 1.3's. That figure follows from the mean arrivals;
+the two releases' Liberty views were not compared arc by arc. The chip's timing must be run with release 2.0's
+Liberty views and SPEF at the 125 MHz clocks. The chip should still budget 160 mA a supply for each slot, as
+the block's grid is sized.
+
 What changes for the chip from release 1.2 to release 1.3
 ---------------------------------------------------------
 

@@ -219,6 +219,11 @@ Clock          Period       Source
 ``clk_wr``     10 ns        acquisition block, asynchronous to the other two
 =============  ===========  ==================================================================
 
+The 125 MHz grade (release 2.0) runs ``clk_core`` at 8.000 ns, half of a 250 MHz pixel clock, and ``clk_axi``
+at 16.000 ns, still ``clk_core`` divided by two; ``clk_wr``, the shift clocks, the port budgets in nanoseconds
+and every other limit are as stated here. The constraints take the ``clk_core`` period from one setting,
+``core_period_ns`` (8.696 ns unless set), and derive ``clk_axi`` from it.
+
 ``clk_axi`` is timed as a clock related to ``clk_core``. The ports ``clk_core`` and ``clk_axi`` may arrive
 with up to 0.30 ns of skew in either direction, which the constraints add to the uncertainty between the two
 clocks. Signals between them are levels, held for at least two ``clk_core`` cycles, and each side detects
@@ -234,7 +239,7 @@ synchronously, in assertion as in release. No register is cleared asynchronously
 the setup of a macro or of a register in a running domain. The clocks must run during reset.
 
 The minimum length of every reset is 300 ns with all three clocks running (35 ``clk_core``, 18 ``clk_axi``,
-30 ``clk_wr`` cycles). The longest sequence that a reset must complete is the FIFO handshake below, about five
+30 ``clk_wr`` cycles; 38 ``clk_core`` and 19 ``clk_axi`` cycles at the 125 MHz grade). The longest sequence that a reset must complete is the FIFO handshake below, about five
 ``clk_wr`` and three ``clk_core`` cycles (76 ns), so the minimum leaves a margin of about four.
 
 The write FIFO is cleared by a handshake, because either side's reset must empty it while the other side
@@ -438,7 +443,14 @@ The tree builder balances each gated branch only coarsely against the ungated re
 render branch reached its registers about 0.2 ns before the rest of ``clk_core``. The ECO stage therefore puts a
 weak buffer (sg13g2_buf_1, about 0.09 ns at the slow corner) at the root of the render branch, beside its clock
 gate, before it repairs on the extracted routes (run 41: skew 0.476 ns). In the low-power layout the render
-branch leads by about 0.3 ns (run 45), and two such buffers go in series (run 48: skew 0.483 ns).
+branch leads by about 0.3 ns (run 45), and two such buffers go in series (run 48: skew 0.483 ns). In the
+125 MHz grade's tree the active descriptors' branch leads instead (run 52: 1.98 to 2.20 ns against 2.23 to
+2.54 ns for the ungated registers), and the two buffers go ahead of that branch's clock gate, on its CLK pin,
+so that the gate's enable check gains their delay with the branch (run 54: skew 0.360 ns).
+
+At the grade's 8.000 ns the read budget above leaves 0.09 ns before the clock paths' derates, so the leads
+carry the read: the grade's tree gave leads of 1.17 to 1.73 ns and read slacks of +0.83 to +1.17 ns, with
+every macro's inputs keeping more than their 2.0 ns (run 54; the record The 125 MHz grade).
 
 The clock trees are judged on the final layout against these targets at the slow corner: a skew of at most
 0.60 ns between the registers of one clock (the macros lead on purpose and are reported apart), an insertion

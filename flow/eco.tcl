@@ -101,6 +101,27 @@ buffer_macro_pins
 report_slack
 file rename -force [file join $out eco_timing.rpt] [file join $out eco_repaired_timing.rpt]
 
+# an antenna diode beside each listed input pin, after the repair, which therefore times the same netlist with or
+# without them. The kit's stricter antenna deck counts a driver's diffusion only at the layers where it already
+# joins the gate, so a gate whose long run joins its driver on a higher metal needs a diode of its own.
+if {[info exists eco_antenna_diodes]} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    foreach pin_name $eco_antenna_diodes {
+        lassign [split $pin_name /] inst_name mterm_name
+        set inst [$block findInst $inst_name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $mterm_name]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "eco: no connected pin $pin_name for an antenna diode"
+        }
+        set diode [odb::dbInst_create $block $diode_master ${inst_name}_antenna_diode]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$iterm getNet]
+        puts "eco: sg13g2_antennanp on [[$iterm getNet] getName] beside $pin_name"
+    }
+}
+
 # the global router follows the edits from here on: started before the repair, its routes of the loaded database
 # stopped the placement estimates (GRT-0703)
 global_route -start_incremental

@@ -213,3 +213,127 @@ Read and input slack are the tree stage's estimates before the extra lead, and A
 against a mean register arrival of 2.745 ns. ``clk_axi`` took 8 root cells, which left it 0.071 ns ahead of
 ``clk_core`` at the slow corner and level at the fast one. Global route ended without overflow, so the layout
 went on to detailed routing.
+
+Attempt A to sign-off (run 52)
+------------------------------
+
+Run 52 is ``make signoff RELEASE_VARIANT=125 SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone at commit
+61ef761 whose build folder began empty. Its stages up to global route gave run 51's figures, and its routed
+database has run 51's SHA-256 (33fc4ebf…). The ECO stage took release 1.3's two sg13g2_buf_1 at the render
+branch's root, as the low-power layout's settings give them.
+
+=============================  ==========  ==========  ========  =========  ========================
+Stage (run 52)                 WNS (ns)    TNS (ns)    Failing   Hold (ns)  ``clk_core`` spread (ns)
+=============================  ==========  ==========  ========  =========  ========================
+route, extracted               -0.083      -0.08       1         +0.011     0.637 (ECO's report)
+ECO with the render delays     --          --          --        --         0.842 (ECO's report)
+ECO, extracted                 +0.017      0.0         0         +0.020     --
+sign-off, slow, extracted      +0.021      0.0         0         +0.020     0.814 (own clock report)
+=============================  ==========  ==========  ========  =========  ========================
+
+The verdict was SIGNOFF FAIL rescaler_125, with 29 checks passed and two failures:
+
+- **frozen, logic**: "8059 changes: accumulated[0] (its cell or an input differs) …". Release 1.1's
+  floorplan-stage database holds the scan flip-flops with their scan inputs unconnected; the placement stage
+  stitches the chains by location. Every register's scan inputs therefore differ from the start database, and
+  ``logic`` cannot be kept against it. The configuration now keeps ports, pins, pin order and outline against
+  that database, and says why; equiv and rtl prove the grade's final netlist against the synthesized netlist
+  and the RTL.
+- **own clock report**: ``clk_core`` skew 0.814 ns against 0.60 ns. In the grade's tree the descriptor branch
+  leads: its registers reached 1.982 to 2.195 ns, the ungated registers 2.227 to 2.542 ns and the render branch,
+  behind the two delays, 2.489 to 2.796 ns (slow corner, sign-off's extraction, midway arrivals). The render
+  delays, which had mended release 1.3's tree, made the grade's spread worse.
+- ``check-clocks-bad`` failed as well, for another reason: its database without a tree was release 1.1's
+  placement, which the grade's clone never builds. It now takes the grade's own placement database.
+
+The other own checks passed (feed points, reset X and its bad input, TopMetal2 and its bad input, scan shift
+and its bad input). Power on the workload at 8.0 ns was 37.421 mW, setup +0.021 ns and hold +0.020 ns.
+
+Attempt B: the delays behind the descriptor gate (run 53)
+----------------------------------------------------------
+
+The ECO stage alone, in the working folder, from run 52's routed database: the two sg13g2_buf_1 went to the
+descriptor branch's root (the clock gate's output) in place of the render branch's.
+
+=============================  ==========  ==========  ========  =========  ========================
+ECO stage (run 53)             WNS (ns)    TNS (ns)    Failing   Hold (ns)  ``clk_core`` spread (ns)
+=============================  ==========  ==========  ========  =========  ========================
+before (route, extracted)      -0.083      -0.08       1         +0.011     0.637
+after the delays and repair    -0.128      -0.13       1         +0.031     0.434
+ECO, extracted                 -0.046      -0.05       1         +0.012     --
+=============================  ==========  ==========  ========  =========  ========================
+
+The spread fell as planned, but the one failing endpoint was the descriptor clock gate's own enable
+(``u_descriptor_commit.u_active_gate.u_cell/GATE``, from ``ls_line[6]`` through the line decode). The gate's
+CLK pin is 0.70 ns down the tree, while the line inputs' 3.9 ns budget counts from the mean register
+arrival, and the branch's delay raised that mean by 0.05 ns. The repair could not shorten the decode.
+
+Attempt C: the delays ahead of the descriptor gate (run 54)
+------------------------------------------------------------
+
+The same two buffers ahead of the gate's CLK pin (``eco_gate_clock_delays`` in the grade's ECO settings, at
+commit 2bb2a3e): they delay the branch as much, and the gate's enable check by their own delay as well.
+
+=============================  ==========  ==========  ========  =========  ========================
+ECO stage (run 54)             WNS (ns)    TNS (ns)    Failing   Hold (ns)  ``clk_core`` spread (ns)
+=============================  ==========  ==========  ========  =========  ========================
+before (route, extracted)      -0.083      -0.08       1         +0.011     0.637
+after the delays and repair    +0.037      0.0         0         +0.031     0.377
+ECO, extracted                 +0.004      0.0         0         +0.030     --
+sign-off, slow, extracted      +0.004      0.0         0         +0.029     0.360 (own clock report)
+=============================  ==========  ==========  ========  =========  ========================
+
+The delays left no setup miss for the repair; hold repair put 65 buffers on 79 endpoints, and the ECO added
+92 cells in all, with no router marker. Sign-off's parasitics, slack and corners checks on run 54's database
+(``--only``, in the working folder) gave +0.003881 ns at the slow corner (``pend_desc[520]`` to
+``act_x_end[47]``, a ``clk_axi`` to ``clk_core`` path with the 0.30 ns port skew), +1.602 ns at typical and
++2.346 ns at fast, hold +0.0293 ns at fast, and shift setup +5.654 ns. The own clock report on that database
+and sign-off's slow parasitics: ``clk_core`` 2.227 to 2.586 ns (skew 0.360 ns), ``clk_axi`` 2.364 to
+2.710 ns (0.346 ns), ``clk_wr`` 0.830 to 0.868 ns (0.037 ns), utilization 60.5%. The setup margin is 4 ps: the
+grade is met, with nothing to spare on that crossing.
+
+Before and after: release 1.3 and the grade at 8.0 ns
+------------------------------------------------------
+
+Both columns are timed at the grade's clocks by ``scripts/grade_timing.tcl``, one corner a session, on each
+layout's sign-off parasitics: release 1.3's final database with run 48's (run 50), and run 54's final
+database (SHA-256 49d4e29a…) with the parasitics of its ``--only`` sign-off run. The script's figures for
+run 54 equal sign-off's slack items to the picosecond. Skew and insertion delay are the own clock report's
+(release 1.3: run 48), and power is sign-off's on the workload (release 1.3: at 115 MHz, run 48).
+
+==========================================  ============================  ============================
+Figure                                      Release 1.3 at 8.0 ns         The grade (run 54)
+==========================================  ============================  ============================
+WNS / TNS, slow, ``clk_core`` and related   -0.542 / -21.63 ns, 156 fail  +0.004 / 0 ns
+WNS / TNS, typical                          +1.179 / 0 ns                 +1.602 / 0 ns
+WNS / TNS, fast                             +2.095 / 0 ns                 +2.346 / 0 ns
+Hold, fast                                  +0.024 ns                     +0.029 ns
+Endpoints within 0.5 / 1.0 ns (slow)        846 / 1602                    22 / 271
+``clk_core`` skew (own report)              0.483 ns                      0.360 ns
+Latest register arrival, ``clk_core``       2.93 ns                       2.59 ns
+Latest register arrival, ``clk_axi``        2.85 ns                       2.71 ns
+Latest register arrival, ``clk_wr``         0.82 ns                       0.87 ns
+Power, workload                             39.1 mW at 115 MHz            see run 55
+==========================================  ============================  ============================
+
+======  ===============  ===============  ===============  ===============  ==============  ==============
+Bank    Read slack       Read slack       Lead, slow       Lead, slow       Input slack     Input slack
+        1.3 (ns)         grade (ns)       1.3 (ns)         grade (ns)       1.3 (ns)        grade (ns)
+======  ===============  ===============  ===============  ===============  ==============  ==============
+0       +0.536           +0.895           1.064            1.174            +4.170          +4.528
+1       +0.249           +0.886           0.594            1.175            +4.598          +4.522
+2       +0.458           +1.049           1.209            1.701            +2.732          +2.732
+3       +0.285           +1.054           0.972            1.701            +2.945          +2.732
+4       +0.311           +0.960           0.770            1.176            +4.564          +4.960
+5       +0.314           +1.170           0.769            1.444            +4.565          +4.455
+6       -0.000           +1.115           0.659            1.726            +3.563          +3.017
+7       -0.105           +0.825           0.791            1.204            +4.866          +3.489
+======  ===============  ===============  ===============  ===============  ==============  ==============
+
+The lead is the mean ``clk_core`` register arrival (2.840 ns for release 1.3, 2.562 ns for the grade, slow,
+latest edge) less the macro's A_CLK arrival. Every macro keeps more than the 2.0 ns input reserve, and the read
+registers' hold at the fast corner keeps +1.575 ns or more (release 1.3: +1.820 ns). By group, the grade's
+worst paths at the slow corner are: SRAM read +0.825 ns, SRAM inputs +2.732, bank select and aligner +1.783,
+step generator +0.441, overlap accumulator +0.613, normalizer +0.661, the ports +0.240 (the descriptor gate's
+enable from ``ls_line[6]``), the ``clk_axi`` paths +0.004 and the rest +0.912 ns. No RTL stage was needed, so
+the RTL, the logic and the cycle counts at the ports are release 1.3's.

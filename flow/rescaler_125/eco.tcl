@@ -14,3 +14,8 @@ source [file join [file dirname [info script]] .. rescaler_low_power eco.tcl]
 # as much and give the enable's check their delay too.
 set eco_root_delays {}
 set eco_gate_clock_delays {u_descriptor_commit.u_active_gate.u_cell sg13g2_buf_1 u_descriptor_commit.u_active_gate.u_cell sg13g2_buf_1}
+
+# the stricter antenna probe of run 54's GDS marked the gate of _256152_/A (sg13g2_or2_1) at a cumulative ratio of
+# 200.44 while Metal3 is etched: its net, _040210_, runs 177 um on Metal3 from the gate before a Metal4 via joins
+# its driver. A diode beside the gate joins it below Metal3.
+set eco_antenna_diodes {_256152_/A}

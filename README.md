@@ -92,16 +92,17 @@ Open at release 1.3:
 | `make`, or `make synth` to `make gds` (`floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`) | the flow through placement or to the named stage under build/rescaler, each stage redone only when its inputs' content changes |
 | `make ci` | the test command: release 1.2's bench, coverage and mutants, the flow through global placement, early sign-off, floorplan and constraint checks, and the model agreement check |
 | `make low-power-cts` to `make low-power-gds` (`low-power-global-route`, `low-power-route`, `low-power-final`) | the low-power layout from release 1.1's placement under build/rescaler_low_power, at its own pinned 7 threads |
+| `make grade-place` to `make grade-gds` (`grade-cts`, `grade-global-route`, `grade-route`, `grade-final`), `make grade-bench` | the 125 MHz grade, release 2.0, from release 1.1's floorplan under build/rescaler_125, at its own pinned 8 threads, and its bench file at the grade's clock periods |
 | `make eco-metal`, `make eco-bench` | release 1.2's ECO stage and patched bench under build/rescaler_eco |
-| `make signoff` | rebuilds up to the low-power layout's GDS, then runs `signoff run signoff/rescaler_low_power.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points); `RELEASE_VARIANT=eco` does the same for release 1.2 with `signoff/rescaler_eco.toml` |
-| `make views` | the hand-off views and manifest of the low-power layout, release 1.3 (release 1.2's with `RELEASE_VARIANT=eco`), then `make check-views check-views-bad` |
+| `make signoff` | rebuilds up to the low-power layout's GDS, then runs `signoff run signoff/rescaler_low_power.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points); `RELEASE_VARIANT=eco` does the same for release 1.2 with `signoff/rescaler_eco.toml`, and `RELEASE_VARIANT=125` for release 2.0 with `signoff/rescaler_125.toml` and the grade's bench file |
+| `make views` | the hand-off views and manifest of the low-power layout, release 1.3 (release 1.2's with `RELEASE_VARIANT=eco`, release 2.0's, timed at the grade's clocks, with `RELEASE_VARIANT=125`), then `make check-views check-views-bad` |
 | `make probe-antenna` | the stricter antenna deck on the same release's GDS (about 40 minutes on one core) |
 | `make check-models`, `make check-models-bad` | the project's SRAM and clock gate models against the kit's models of the same cells on the same stimulus, cycle by cycle, and the same comparison on faulty copies, which it must reject |
-| `make congestion`, `make check-floorplan`, `make check-constraints` | trial global route, floorplan, scan and constraint checks of the placed database |
+| `make congestion`, `make check-floorplan`, `make check-constraints` | trial global route, floorplan, scan and constraint checks of the placed database; `make check-constraints-grade` checks the constraints at the grade's clocks |
 | `make check-mutant-proof`, `make check-mutant-proof-bad` | the stand-in for mutant 3's proof and its bad case (about 35 and 3 minutes) |
 | `make eco-bench` and `signoff run signoff/rescaler_eco.toml --only lock,design,bench` | release 1.2's bench on the RTL |
 | `signoff run signoff/rescaler.toml` | release 1.1's sign-off |
-| `signoff run signoff/rescaler_low_power_extra_rules.toml --only drc -j 1 --out build/signoff_extra` | the kit's extra DRC rules on release 1.3, left out of sign-off above 10,000 cells (`rescaler_eco_extra_rules.toml` for release 1.2, `rescaler_extra_rules.toml` for release 1.1) |
+| `signoff run signoff/rescaler_low_power_extra_rules.toml --only drc -j 1 --out build/signoff_extra` | the kit's extra DRC rules on release 1.3, left out of sign-off above 10,000 cells (`rescaler_125_extra_rules.toml` for release 2.0, `rescaler_eco_extra_rules.toml` for release 1.2, `rescaler_extra_rules.toml` for release 1.1) |
 
 The project needs the installed `signoff` command. Only its "SIGNOFF PASS" verdict is signed off. It also needs
 Yosys with `read_slang`, OpenROAD and its `sta`, Verilator, Icarus Verilog and KLayout's Python module, with the
@@ -115,7 +116,7 @@ which installs the Debian packages it needs, checks for the rest and runs `make 
 - `eco/`: release 1.2's ECO stage, GDS writer, bench patch and checking models
 - `doc/`: specification, interface, memory map, design review, integration notes
 - `constraints/`: SDC for the `func` and `shift` modes and the flow
-- `flow/`: the Tcl flow on Yosys and OpenROAD, with the block's files in `flow/rescaler/` and the low-power layout's in `flow/rescaler_low_power/`
+- `flow/`: the Tcl flow on Yosys and OpenROAD, with the block's files in `flow/rescaler/`, the low-power layout's in `flow/rescaler_low_power/` and the 125 MHz grade's in `flow/rescaler_125/`
 - `scripts/`, `checks/`: own checks, antenna probe, GDS, picture and manifest scripts
 - `signoff/`: sign-off configurations, locked limits, feed points and pending list
 - `runs/`: run table, run records, releases, pictures and recorded figures

@@ -14,6 +14,21 @@ rescaler,setup_slack_ns,0.104089
 rescaler,synth_cells,142879
 rescaler,timed_endpoints,33597
 rescaler,wire_length_um,5.48974e+06
+rescaler_125,bench_first_pair_cycles,13
+rescaler_125,bench_pixels_per_cycle,2
+rescaler_125,cell_area_um2,1.36018e+06
+rescaler_125,core_area_um2,4.23597e+06
+rescaler_125,die_area_um2,4.33178e+06
+rescaler_125,excepted_endpoints,364
+rescaler_125,exceptions,11
+rescaler_125,hold_slack_ns,0.029297
+rescaler_125,max_delays_ns,8
+rescaler_125,period_ns,8
+rescaler_125,power_mw,37.4146
+rescaler_125,setup_slack_ns,0.00418
+rescaler_125,synth_cells,142879
+rescaler_125,timed_endpoints,33597
+rescaler_125,wire_length_um,4.68819e+06
 rescaler_eco,bench_first_pair_cycles,13
 rescaler_eco,bench_pixels_per_cycle,2
 rescaler_eco,cell_area_um2,1.54595e+06

@@ -434,7 +434,10 @@ clocks found the cases below. The last column names the check or run that covers
      - low
      - None needed: releases 1.1 to 1.3 have the same synthesized netlist and floorplan, and release 1.3 was
        placed as release 1.1. The grade's frozen items are judged against that floorplan database.
-     - sign-off ``frozen`` (ports, logic, pins, pin order, outline) of the grade's closing run
+     - sign-off ``frozen`` of the grade's closing run. Run 52 showed that logic cannot be kept against that
+       database, which holds the scan flip-flops before the placement stage stitches them (8,059 registers
+       differ); the grade keeps ports, pins, pin order and outline (run 55: 4 of 4), and equiv and rtl prove
+       the logic
    * - 51
      - The integration notes give reset lengths in 115 MHz cycles, and the supply current, chain lengths and
        port cells change with a new layout.

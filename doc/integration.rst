@@ -17,39 +17,40 @@ What changes for the chip from release 1.3 to release 2.0
 Release 2.0 is the 125 MHz grade of the same block, for the same four slots; release 1.3 stays the 115 MHz
 hand-off. Release 2.0 keeps release 1.1's RTL, logic, floorplan, outline, pins, pin order, supply straps, feed
 points and port budgets, and has a placement, scan stitching, clock tree and routing of its own at the grade's
-clocks (run 56 of the run table, judged by ``signoff/rescaler_125.toml``).
+clocks (run 56 of the run table, the release-bar run of ``signoff/rescaler_125.toml``; figures from run 55,
+its record run on the same build folder).
 
-==============================  ============================  ============================
-Item                            release 1.3 (run 48)          release 2.0 (run 56)
-==============================  ============================  ============================
-``clk_core``, functional        8.696 ns (115 MHz)            8.000 ns (125 MHz)
-``clk_axi``, functional         17.392 ns                     16.000 ns, ``clk_core`` / 2
-``clk_wr``, functional          10 ns                         10 ns
-every clock in shift            40 ns                         40 ns
-cycle counts at the ports       --                            unchanged: the first pair 13
-                                                              cycles after the strobe, two
-                                                              pixels a cycle
-power on the workload, a slot   39.1 mW at 115 MHz            {P} mW at 125 MHz
-mean current, each supply       32.6 mA                       {I} mA
-static drop, VDD / VSS          1.09 / 0.98 mV                {DROP}
-``clk_core`` register arrival   2.442 to 2.925 ns, mean 2.706 {CORE}
-``clk_axi`` register arrival    2.564 to 2.847 ns, mean 2.652 {AXI}
-``clk_wr`` register arrival     0.779 to 0.818 ns, mean 0.801 {WR}
-outline, pins, LEF pin shapes   --                            unchanged; antenna figures
-                                                              differ
-port budgets                    --                            the same nanoseconds
-resets, 300 ns low              35 ``clk_core``, 18           38 ``clk_core``, 19
-                                ``clk_axi``, 30 ``clk_wr``    ``clk_axi``, 30 ``clk_wr``
-                                cycles                        cycles
-==============================  ============================  ============================
+=============================  ==============================  =================================
+Item                           release 1.3 (run 48)            release 2.0 (run 56)
+=============================  ==============================  =================================
+``clk_core``, functional       8.696 ns (115 MHz)              8.000 ns (125 MHz)
+``clk_axi``, functional        17.392 ns                       16.000 ns, ``clk_core`` / 2
+``clk_wr``, functional         10 ns                           10 ns
+every clock in shift           40 ns                           40 ns
+cycle counts at the ports      13 cycles strobe to first pair  unchanged
+pixels a cycle                 2                               unchanged
+power on the workload, a slot  39.1 mW at 115 MHz              37.4 mW at 125 MHz
+clock network power            15.5 mW                         12.7 mW
+mean current, each supply      32.6 mA                         31.2 mA
+static drop, VDD / VSS         1.09 / 0.98 mV                  1.06 / 0.80 mV
+``clk_core`` register arrival  2.442 to 2.925 ns, mean 2.706   2.227 to 2.586 ns, mean 2.442
+``clk_axi`` register arrival   2.564 to 2.847 ns, mean 2.652   2.364 to 2.710 ns, mean 2.448
+``clk_wr`` register arrival    0.779 to 0.818 ns, mean 0.801   0.830 to 0.868 ns, mean 0.852
+macro A_CLK arrival            --                              0.797 to 1.322 ns
+outline, pins, LEF pin shapes  --                              unchanged; antenna figures differ
+port budgets                   --                              the same nanoseconds
+resets, 300 ns low (cycles)    35 / 18 / 30                    38 / 19 / 30
+=============================  ==============================  =================================
 
 Arrivals are at the slow corner, from the port to the register clock pins (own clock report, midway between
-the early and late arrival). The port budgets count from the mean register clock arrival, so they keep their
+the early and late arrival). Reset cycles are ``clk_core`` / ``clk_axi`` / ``clk_wr``. The grade draws less
+than release 1.3 at a higher clock mainly in its clock network, 12.7 mW against 15.5 mW (run 55's power
+report); the cause was not analysed. The port budgets count from the mean register clock arrival, so they keep their
 nanoseconds, and each is a larger share of the shorter period: ``ls_*`` inputs 3.9 of 8.0 ns, ``px_*``
 outputs 3.5 of 8.0 ns, ``s_axi_*`` 9.6 of 16.0 ns. The chip's logic on those ports must meet the same budgets
 at the faster clocks. The strobe-to-first-pair latency of 13 cycles is 104 ns at 8.0 ns (113 ns at 8.696 ns).
 The ``clk_core`` and ``clk_axi`` ports of a slot must still be within 0.30 ns of each other in either
-direction; at a 16 ns ``clk_axi`` period that skew is the same share of the paths between the two as before.
+direction.
 
 Release 2.0's Liberty views are written at the grade's clocks (``clk_core`` 8.0 ns, ``clk_axi`` 16.0 ns), one
 corner a session, from its own final database. Their arcs count from the clock ports, so they move with the
@@ -241,6 +242,15 @@ View                               Contents
                                    unit)
 memory map                         the Rescaler memory map document
 =================================  ==========================================================================
+
+Release 2.0's views were written by ``make views RELEASE_VARIANT=125`` in run 55's clean clone, on the build
+folder that its record and release runs judged, into ``build/rescaler_125/views``; their sums are kept in
+``runs/views_manifest_release_2_0.txt``. Its LEF equals release 1.3's line for line apart from the antenna
+figures: the pins, their shapes and layers, the supply pins and the obstructions are the same, while 17
+``ANTENNAGATEAREA`` and about 370 ``ANTENNAPARTIALMETALAREA`` lines differ, since the pin nets are placed and
+routed again. Its GDS has no marker under the kit's main DRC rules (run 56) nor under the stricter antenna
+deck (``make probe-antenna``), and LVS is clean. The kit's extra rules on it were started on one core and had not
+ended when release 2.0 was tagged.
 
 Release 1.3's views were written by ``make views`` in the working folder on a copy of run 48's build folder
 (commit cff0117), and their sums are kept in ``runs/views_manifest.txt``; its GDS is run 48's (SHA-256

@@ -75,6 +75,12 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 51   61ef761      placement  -0.449       -20.2     +0.050        --            --        2     1.283         The 125 MHz grade
 51   61ef761      cts        -0.333       -0.4      +0.050        --            --        2     1.350         The 125 MHz grade
 51   61ef761      global rt  -0.308       -1.3      +0.047        0             --        2     1.358         The 125 MHz grade
+52   61ef761      sign-off   +0.021       0.0       +0.020        --            0         2     1.362         The 125 MHz grade
+53   (j)          eco        -0.046       -0.05     +0.012        --            0         2     --            The 125 MHz grade
+54   2bb2a3e      sign-off   +0.004       0.0       +0.029        --            0         2     1.360         The 125 MHz grade
+55   5062501 (k)  sign-off   +0.004       0.0       +0.029        --            0         2     1.360         The 125 MHz grade
+56   5f503fd      sign-off   +0.004       0.0       +0.029        --            0         2     1.360         The 125 MHz grade
+57   5062501 (k)  rebuild    --           --        --            --            --        2     --            The 125 MHz grade
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -86,6 +92,8 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 (g) tree settings tried in the working folder before commit 2367a75, which took run 44's.
 (h) begun at 73c5330; the clone was moved on to 36e3f14 while its route stage ran (see the record).
 (i) release 1.3's final database (run 48) timed at the 125 MHz grade's clocks, with run 48's sign-off parasitics.
+(j) the ECO stage alone in the working folder, with the files of 2bb2a3e's parent and its own ECO settings.
+(k) begun at 2bb2a3e in a clean clone with an empty build folder, and moved to 5062501 before the stages that it changes.
 
 Run 22 is the working build folder's layout and ``make signoff``; run 23 is ``make signoff`` from a clean
 checkout of the same commit, whose stage logs, DEF and netlist match run 22's.
@@ -134,4 +142,6 @@ comparison of the two releases' LEF. Runs 45 to 49 record the power analysis and
 
 Runs 50 and later are the 125 MHz grade (``runs/r24_grade_analysis.rst``), with ``clk_core`` at 8.0 ns in
 every row. Run 50 times release 1.3's final database at the grade's clocks. Run 51 is the grade's flow in the
-working folder at its pinned 8 threads.
+working folder at its pinned 8 threads. Run 52 is the record run of a clean clone, runs 53 and 54 the ECO stage in the working
+folder (run 54 with sign-off's parasitics, slack and corners checks alone), runs 55 and 56 the record and
+release runs of release 2.0 in a clean clone, and run 57 the rebuild of releases 1.1 to 1.3.

@@ -313,7 +313,7 @@ Endpoints within 0.5 / 1.0 ns (slow)        846 / 1602                    22 / 2
 Latest register arrival, ``clk_core``       2.93 ns                       2.59 ns
 Latest register arrival, ``clk_axi``        2.85 ns                       2.71 ns
 Latest register arrival, ``clk_wr``         0.82 ns                       0.87 ns
-Power, workload                             39.1 mW at 115 MHz            see run 55
+Power, workload                             39.1 mW at 115 MHz            37.4 mW at 125 MHz (run 55)
 ==========================================  ============================  ============================
 
 ======  ===============  ===============  ===============  ===============  ==============  ==============
@@ -337,3 +337,53 @@ worst paths at the slow corner are: SRAM read +0.825 ns, SRAM inputs +2.732, ban
 step generator +0.441, overlap accumulator +0.613, normalizer +0.661, the ports +0.240 (the descriptor gate's
 enable from ``ls_line[6]``), the ``clk_axi`` paths +0.004 and the rest +0.912 ns. No RTL stage was needed, so
 the RTL, the logic and the cycle counts at the ports are release 1.3's.
+
+Attempt D: an antenna diode, and the sign-off (runs 55 to 57)
+-------------------------------------------------------------
+
+``make probe-antenna RELEASE_VARIANT=125`` on run 54's GDS (SHA-256 b9464e68…) found one gate over the limit,
+in 10 markers: the A input of ``_256152_`` (sg13g2_or2_1), at a cumulative ratio of 200.44 while Metal3 is
+etched. Its net ``_040210_`` runs 177 um on Metal3 from the gate's Via2 before a Via3 joins it to its driver
+(``_256150_``) on Metal4. Release 1.2's jumper script could not mend it: it first took the gate's two fingers
+for two inputs (the marker's lower finger lies nearer B's pin), and with the pin corrected it found no Metal3 on
+the gate's side to land a Metal4 jumper on, since the gate's side is Metal2 alone. The grade's ECO settings
+therefore list the pin for an sg13g2_antennanp (2.0 um2 of diffusion) placed beside it after the repair, so
+that the repair times the same netlist, and the ECO routes the net again with the diode on it (commit
+5062501).
+
+**Run 55** is ``make signoff RELEASE_VARIANT=125 SIGNOFF_FLAGS=--record THREADS=6`` in a clean clone whose build
+folder began empty. It began at commit 2bb2a3e; after its route stage it was stopped, the clone was moved to
+5062501, whose changes touch only the ECO stage and after, and the same command ran again on the same build
+folder, so that make redid the stages from the routed database's extraction on. The ECO added 93 cells (the
+two delays, the diode, 65 hold buffers and repairs), with no router marker, and its own extraction gave
++0.004 ns of setup and +0.030 ns of hold. Sign-off::
+
+    SIGNOFF PASS rescaler_125: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.00418 ns at the slow corner (+1.602 typical, +2.346 fast), hold +0.0293 ns at the fast corner,
+shift setup +5.654 ns, 37.415 mW on the workload (clock network 12.69, sequential 19.24, combinational 2.53,
+SRAMs 2.95 mW) against the 52.0 mW goal, a workload of 872,728 ns at 8.0 ns, drop 1.06 mV on VDD and
+0.80 mV on VSS, clock-pin slew 106.8 ps at typical, and 29 of 30 mutants caught (19 of 20 in control; survivor 18
+in ``rtl/write_port.sv``, which release 1.3's run caught). Every own check passed with its bad input: clock
+report (``clk_core`` skew 0.360 ns, latest arrival 2.586 ns, utilization 60.5%), scan shift, reset X,
+TopMetal2 and feed points. The record wrote the grade's rows of ``runs/signoff.csv``. The final database has
+SHA-256 12e036ba… and the GDS 96092748…; ``make probe-antenna RELEASE_VARIANT=125`` in the same clone found
+"0 markers in 0 report items".
+
+**Run 56** is ``make signoff RELEASE_VARIANT=125 SIGNOFF_FLAGS=--release THREADS=6`` on run 55's build folder,
+with the clone moved to the commit that holds the record (5f503fd).
+
+**Run 57** rebuilt releases 1.1 to 1.3 with ``make eco-metal THREADS=8`` and ``make low-power-gds THREADS=8`` in a
+clean clone whose build folder began empty, at the stage thread counts that the flow pins (8 for release 1.1's
+flow, 7 for the low-power layout). It began at 2bb2a3e and was moved to 5062501 while release 1.1's route stage
+ran, before any stage that reads the ECO script; from 02:38 to 07:38 on six cores shared with the grade's runs.
+Every sum equals the released one::
+
+    ac094507653be669c7746a70cf8f6ae4cffc2aef1ecf429dae6a7400a2ca4fd5  build/rescaler/final.odb
+    a11633aff9d1ce1f88999326a347ce3057df9617b2eeb8e7b351950c0e01fd60  build/rescaler_eco/final.gds
+    8411b067cffb5572ed2890bbf871ff33b5e1d93b8202bc595ec9662fd0374a64  build/rescaler_low_power/final.odb
+    dc14707813f27931019eaba5a2c6a48546146abad707aef3df85b11d7288c2e4  build/rescaler_low_power/final.gds
+
+Weaknesses that stay: the setup margin of the grade is 4 ps, on a ``clk_axi`` to ``clk_core`` path; the mutant
+survivor 18 is not caught at the grade's period by the locked bench; and the kit's extra DRC rules on the grade's
+GDS had not ended when this record was written.

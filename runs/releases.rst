@@ -1,35 +1,75 @@
 Releases
 ========
 
-The rescaler has had four releases of the same outline, pins and supply straps. Releases 1.0 and 1.1 are
+The rescaler has had five releases of the same outline, pins and supply straps. Releases 1.0 and 1.1 are
 layouts of the full flow, judged by ``signoff/rescaler.toml``. Release 1.2 is a metal-only ECO on release 1.1's
 routed database, judged by its own configuration, ``signoff/rescaler_eco.toml``. Release 1.3 is the low-power
 layout: release 1.1's placement with a smaller clock tree and everything after it, judged by
-``signoff/rescaler_low_power.toml``. Releases 1.1, 1.2 and 1.3 are signed off, and release 1.0 is not. Run
+``signoff/rescaler_low_power.toml``. Release 2.0 is the 125 MHz grade, a layout of its own from release 1.1's
+floorplan, judged by ``signoff/rescaler_125.toml``. Releases 1.1, 1.2, 1.3 and 2.0 are signed off, and release
+1.0 is not. Run
 numbers are those of the run table.
 
-=============================================  ======================  ======================  ======================  ======================
-Figure                                         Release 1.0             Release 1.1             Release 1.2             Release 1.3
-=============================================  ======================  ======================  ======================  ======================
-Tag                                            none                    ``v1.1``                ``v1.2``                ``v1.3``
-Layout (run, commit)                           run 35, 8e87ea1         run 41, 802c8b0         run 42, be38b1b         run 48, e69b258
-Commit judged by the release-bar run (jobs)    84e4639, 7              b09f45f, 4              be38b1b, 8              cff0117, 6
-Commit that landed the release                 --                      b20ed15                 0bfa6b1                 bb2e252 (c)
-Sign-off verdict                               SIGNOFF FAIL            SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS
-``clk_core`` setup, slow, extracted            -1.167 ns               +0.104 ns               +0.104 ns               +0.154 ns
-``clk_core`` skew, own clock report            0.652 ns                0.476 ns                0.476 ns                0.483 ns
-Power on the workload                          59.8 mW                 59.3 mW                 59.3 mW                 39.1 mW
-Mutants, all draw                              26 of 30                26 or 25 of 30 (a)      30 of 30                30 of 30
-Antenna probe, stricter deck                   not run                 one gate at 200.44      no marker               no marker
-Extra DRC rules                                no result               0 markers               0 markers               not finished (b)
-=============================================  ======================  ======================  ======================  ======================
+=============================================  ======================  ======================  ======================  ======================  ========================
+Figure                                         Release 1.0             Release 1.1             Release 1.2             Release 1.3             Release 2.0 (125 MHz)
+=============================================  ======================  ======================  ======================  ======================  ========================
+Tag                                            none                    ``v1.1``                ``v1.2``                ``v1.3``                ``v2.0``
+Layout (run, commit)                           run 35, 8e87ea1         run 41, 802c8b0         run 42, be38b1b         run 48, e69b258         run 55, 5062501
+Commit judged by the release-bar run (jobs)    84e4639, 7              b09f45f, 4              be38b1b, 8              cff0117, 6              5f503fd, 6
+Commit that landed the release                 --                      b20ed15                 0bfa6b1                 bb2e252 (c)             (d)
+Sign-off verdict                               SIGNOFF FAIL            SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS            SIGNOFF PASS
+``clk_core`` setup, slow, extracted            -1.167 ns               +0.104 ns               +0.104 ns               +0.154 ns               +0.004 ns at 8.0 ns
+``clk_core`` skew, own clock report            0.652 ns                0.476 ns                0.476 ns                0.483 ns                0.360 ns
+Power on the workload                          59.8 mW                 59.3 mW                 59.3 mW                 39.1 mW                 37.4 mW at 125 MHz
+Mutants, all draw                              26 of 30                26 or 25 of 30 (a)      30 of 30                30 of 30                29 of 30
+Antenna probe, stricter deck                   not run                 one gate at 200.44      no marker               no marker               no marker
+Extra DRC rules                                no result               0 markers               0 markers               not finished (b)        not finished (e)
+=============================================  ======================  ======================  ======================  ======================  ========================
 
 (a) 26 of 30 in the runs in which the tool proved mutant 3 equivalent, 25 of 30 in the others.
-(b) started on release 1.3's GDS at 16:38 on 28 December, on one core; see Release 1.3.
+(b) started on release 1.3's GDS three times on one core (16:38 and 21:49 on 28 December, 02:11 on 29 December);
+    the first two ended with their sessions; see Release 1.3.
 (c) 1b34bf6, the next commit, adds release 1.3's integration notes to it.
+(d) the commit that lands release 2.0's records, tagged ``v2.0``; see Release 2.0.
+(e) started on release 2.0's GDS at 05:24 on 29 December, on one core; see Release 2.0.
 
 A clone need not carry the tags, so each release is named here by its commits as well: the commit whose files
 its release-bar run judged, and the commit that landed the release's records.
+
+Release 2.0
+-----------
+
+Release 2.0 (tag ``v2.0``) is the 125 MHz grade of the same block for the same four slots: ``clk_core`` at 8.0
+ns and ``clk_axi`` at 16.0 ns, with the locked limits of ``signoff/rescaler_125.limits.toml``; release 1.3 stays
+the 115 MHz hand-off. It keeps release 1.1's RTL, logic, floorplan, outline, pins, pin order, supply straps,
+feed points and port budgets, and has a placement, scan stitching, clock tree and routing of its own
+(``flow/rescaler_125``, build folder ``build/rescaler_125``, 8 threads pinned). No RTL stage was needed, so the
+cycle counts at the ports are release 1.3's. The analysis, the plan, its review (rows 38 to 51 of the design
+review), the four attempts and the before-and-after tables are in the run record The 125 MHz grade.
+
+Its configuration, ``signoff/rescaler_125.toml``, includes the grade's locked limits and the feed points, keeps
+ports, pins, pin order and outline against release 1.1's floorplan database (``[frozen]``; logic cannot be kept
+against that database, which precedes scan stitching, and equiv and rtl prove the logic instead), sets
+``core_period_ns`` to 8.0 in both modes, and has the power goal of 52.0 mW. It judges release 1.2's bench at the
+grade's periods. Run 55, the record run in a clean clone whose build folder began empty, and run 56, the
+release-bar run on the same build folder at commit 5f503fd, gave::
+
+    SIGNOFF PASS rescaler_125: 30 passed; not applicable: rebuilt, levels, faults, record   (run 55)
+
+with every own check passing, each with its bad input. Run 56's verdict is given below. Setup is +0.004 ns at
+the slow corner, hold +0.029 ns at the fast corner, ``clk_core`` skew 0.360 ns, and power 37.4 mW on the
+workload at 125 MHz. ``make probe-antenna RELEASE_VARIANT=125`` found no marker on its GDS (SHA-256 96092748...),
+after the ECO placed an antenna diode beside the one gate that run 54's GDS showed at 200.44. ``make views
+RELEASE_VARIANT=125`` rebuilt the views in the same clone; their LEF equals release 1.3's apart from antenna
+figures. What changes for the chip is given in Rescaler integration notes, section What changes for the chip
+from release 1.3 to release 2.0.
+
+Run 57 rebuilt releases 1.1, 1.2 and 1.3 from an empty build folder after the grade's flow had landed, to the
+released SHA-256 sums: release 1.1's final database ac094507..., release 1.2's GDS a11633af..., release 1.3's
+final database 8411b067... and GDS dc147078....
+
+The kit's extra DRC rules (``signoff/rescaler_125_extra_rules.toml``) were started on release 2.0's GDS at 05:24
+on 29 December, on one core, and had not ended when release 2.0 was tagged.
 
 Release 1.3
 -----------
@@ -61,8 +101,10 @@ for the chip is given in Rescaler integration notes, section What changes for th
 release 1.3.
 
 The kit's extra DRC rules (``signoff/rescaler_low_power_extra_rules.toml``) were started on release 1.3's GDS at
-16:38 on 28 December, on one core, and had not ended when release 1.3 was tagged. Releases 1.1 and 1.2 needed
-6 h 09 min and 6 h 20 min for the same rules.
+16:38 on 28 December, on one core, and had not ended when release 1.3 was tagged. That run and a second one,
+started at 21:49, ended with their sessions. A third was started at 02:11 on 29 December, on release 1.3's GDS
+(SHA-256 dc147078..., the sum that run 57 rebuilt), and had not ended when release 2.0 was tagged. Releases 1.1
+and 1.2 needed 6 h 09 min and 6 h 20 min for the same rules.
 
 Release 1.2
 -----------

@@ -8,10 +8,15 @@ four channel slots.
 
 ![routed layout, release 1.3 (run 48), drawn from its GDS by scripts/layout_picture.py](runs/route.png)
 
-Release 1.3 (tag `v1.3`), the low-power layout, is the current release. It keeps release 1.1's logic, placement,
+![routed layout, release 2.0, the 125 MHz grade (run 55), drawn from its GDS by scripts/layout_picture.py](runs/route_125.png)
+
+Release 2.0 (tag `v2.0`; its release-bar run judged commit 5f503fd) is the 125 MHz grade of the same block for
+the same slots: `clk_core` at 8.0 ns, `clk_axi` at 16.0 ns, judged by `signoff/rescaler_125.toml` and built by
+`flow/rescaler_125/` from release 1.1's floorplan. Release 1.3 (tag `v1.3`; release-bar run at cff0117, landed
+by bb2e252), the low-power layout, stays the 115 MHz release. It keeps release 1.1's logic, placement,
 outline, pins and port budgets, and has a smaller clock tree, which brings the workload power from 59.3 mW to
 39.1 mW. How each release was made is given in [Releases](runs/releases.rst), and what the chip must provide
-around the block, and what changed for it at release 1.3, in the [Rescaler integration notes](doc/integration.rst).
+around the block, and what changed for it at releases 1.3 and 2.0, in the [Rescaler integration notes](doc/integration.rst).
 
 ## Targets and measured results
 
@@ -19,49 +24,66 @@ Figures are from run 48 of the [run table](runs/index.rst): `make signoff SIGNOF
 `signoff/rescaler_low_power.toml` in a clean clone at commit cff0117, on the build folder that the same clone's
 record run built from empty at e69b258 (the two commits differ only in run records). Rows that name another run
 say so (run 9 at 03b613f). `runs/signoff.csv` holds the record runs of releases 1.1, 1.2 and 1.3 (release 1.3's
-written by run 48).
+written by run 48). The last column gives release 2.0's figures: run 55, the record run of
+`signoff/rescaler_125.toml` in a clean clone whose build folder began empty (begun at 2bb2a3e, moved to 5062501
+after its route stage, see the run record The 125 MHz grade), its own checks and antenna probe, and run 56, the
+release-bar run on the same build folder at 5f503fd.
 
-| Target | Specification | Measured | Release, configuration, run |
-|---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | +0.154 ns | 1.3, `rescaler_low_power`, run 48 |
-| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.154, +1.875, +2.791 ns; shift +5.527, +6.479, +7.029 ns | 1.3, `rescaler_low_power`, run 48 |
-| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.104, +0.044, +0.023 ns; shift +0.104, +0.044, +0.023 ns | 1.3, `rescaler_low_power`, run 48 |
-| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner (slack 30 of 30 items); port skew passes for every clock | 1.3, `rescaler_low_power`, run 48 |
-| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (electrical 19 of 19 items) | 1.3, `rescaler_low_power`, run 48 |
-| Clock-pin slew at typical | <= 150 ps | pass on all 8,051 register clock pins (clocks 22 of 22 items; worst 70.5 ps) | 1.3, `rescaler_low_power`, run 48 |
-| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.483 ns, `clk_axi` 0.284 ns, `clk_wr` 0.040 ns | 1.3, own check, run 48 |
-| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 2.93 ns, `clk_axi` 2.85 ns, `clk_wr` 0.82 ns (latest register arrival; means 2.71, 2.65 and 0.80 ns) | 1.3, own check, run 48 |
-| Power, workload at 115 MHz, typical corner | at most 52.0 mW (release 1.3's goal) | 39.1 mW (clock network 15.5, sequential 18.1, combinational 2.7, SRAMs 2.7); release 1.2: 59.3 mW | 1.3, `rescaler_low_power`, run 48 |
-| Strobe to first pair | <= 14 cycles | 13 | 1.3, bench `test=workload`, run 48 |
-| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | 1.3, bench `test=workload`, run 48 |
-| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and both netlists (bench 17 of 17, gate simulation 24 of 24 items) | 1.3, `rescaler_low_power`, run 48 |
-| Bank reads and render clock (release 1.2's bench) | a bank read only while rendering or for a debug read of that bank; no render clock pulse from the fourth edge after a line's end | no violation in 12 runs, on the RTL and both netlists | 1.3, `rescaler_low_power`, run 48 |
-| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% (coverage 3 of 3 items) | 1.3, `rescaler_low_power`, run 48 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (mutants 2 of 2 items), caught by tests | 1.3, `rescaler_low_power`, run 48; CI |
-| Equivalence, crossings, structure | pass | pass | 1.3, `rescaler_low_power`, run 48 |
-| Same logic, pins and outline as release 1.1's placement | ports, logic, pins, pin order and outline kept | frozen 5 of 5 items | 1.3, `rescaler_low_power`, run 48 |
-| Scan shift through every chain (own check) | all eight chains | pass | 1.3, own check, run 48 |
-| Four-state reset simulation (own check) | no unknown control output | pass | 1.3, own check, run 48 |
-| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers; LVS 10 of 10 items | 1.3, `rescaler_low_power`, run 48 |
-| DRC, IHP extra rules | no marker | release 1.3: not finished (started at 16:38 on 28 December on one core, about 6 h; see Open below); release 1.2: 0 markers (6 h 20 min on one core); release 1.1: 0 markers (6 h 09 min) | `signoff/rescaler_low_power_extra_rules.toml` (1.3), `signoff/rescaler_eco_extra_rules.toml` (1.2), `signoff/rescaler_extra_rules.toml` (1.1) |
-| Antennas, routing checker | none | none (antenna 1 of 1 items) | 1.3, `rescaler_low_power`, run 48 |
-| Antennas, stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | no marker on release 1.3's GDS (0 markers in 0 report items, 26 min on one core); release 1.2: none; release 1.1: one gate at 200.44 | `make probe-antenna` on run 48's GDS |
-| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | 1.3, run 48's global-route stage (as run 45's) |
-| Static IR drop, VDD and VSS | <= 3% | 1.09 mV (0.090%) on VDD, 0.98 mV (0.082%) on VSS, fed at a 100 um TopMetal2 grid | 1.3, `rescaler_low_power`, run 48 |
-| TopMetal2 shapes (own check) | none | none | 1.3, own check, run 48 |
-| Cells | about 63,000 logic cells at SPAN 2 (specification, Size; the locked size gives 62,000) | 63,123 logic cells by sign-off's count, size check passing; 72,858 synthesized without ABC's buffers; 97,274 placed cells in the final database | 1.3, `rescaler_low_power`, run 48; run 9 |
-| Utilization, final, with the macros | <= 70% | 62.3% (own clock report) | 1.3, own check, run 48 |
-| Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | 1.3, `rescaler_low_power`, run 48 |
-| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port; LEF pins as release 1.2's | pass on release 1.3's final database (254 signal pins; 470 port slacks per corner); LEF equal to release 1.2's apart from antenna figures (run 49); manifest in `runs/views_manifest.txt` | `make views` on run 48's database |
+| Target | Specification | Release 1.3, 115 MHz: measured | Release 1.3: release, configuration, run | Release 2.0, 125 MHz (`rescaler_125`, runs 55 and 56): measured |
+|---|---|---|---|---|
+| `clk_core` setup, slow corner, 5% OCV, 0.26 ns uncertainty, extracted | 8.696 ns, slack >= 0 | +0.154 ns | 1.3, `rescaler_low_power`, run 48 | 8.0 ns: +0.004 ns |
+| Setup by mode and corner (slow, typical, fast) | >= 0 | func +0.154, +1.875, +2.791 ns; shift +5.527, +6.479, +7.029 ns | 1.3, `rescaler_low_power`, run 48 | func +0.004, +1.602, +2.346 ns; shift +5.654, +6.583, +7.121 ns |
+| Hold by mode and corner (slow, typical, fast) | >= 0 | func +0.104, +0.044, +0.023 ns; shift +0.104, +0.044, +0.023 ns | 1.3, `rescaler_low_power`, run 48 | func +0.163, +0.074, +0.029 ns; shift +0.163, +0.074, +0.029 ns |
+| `clk_axi` (related, +0.30 ns port skew) and `clk_wr` setup | 17.392 ns and 10 ns | pass at every corner (slack 30 of 30 items); port skew passes for every clock | 1.3, `rescaler_low_power`, run 48 | 16.0 ns and 10 ns: pass at every corner (slack 30 of 30 items); port skew passes |
+| Slew, load, fanout (Liberty and SDC) | within limits | pass at every corner (electrical 19 of 19 items) | 1.3, `rescaler_low_power`, run 48 | pass (electrical 19 of 19 items) |
+| Clock-pin slew at typical | <= 150 ps | pass on all 8,051 register clock pins (clocks 22 of 22 items; worst 70.5 ps) | 1.3, `rescaler_low_power`, run 48 | pass, worst 106.8 ps |
+| Clock skew between one clock's registers (own clock report, slow, extracted) | <= 0.60 ns | `clk_core` 0.483 ns, `clk_axi` 0.284 ns, `clk_wr` 0.040 ns | 1.3, own check, run 48 | `clk_core` 0.360 ns, `clk_axi` 0.346 ns, `clk_wr` 0.037 ns |
+| Insertion delay (own clock report) | <= 4.5 ns | `clk_core` 2.93 ns, `clk_axi` 2.85 ns, `clk_wr` 0.82 ns (latest register arrival; means 2.71, 2.65 and 0.80 ns) | 1.3, own check, run 48 | `clk_core` 2.59 ns, `clk_axi` 2.71 ns, `clk_wr` 0.87 ns (means 2.44, 2.45, 0.85) |
+| Power, workload at 115 MHz, typical corner | at most 52.0 mW (release 1.3's goal) | 39.1 mW (clock network 15.5, sequential 18.1, combinational 2.7, SRAMs 2.7); release 1.2: 59.3 mW | 1.3, `rescaler_low_power`, run 48 | 37.4 mW at 125 MHz (clock 12.7, sequential 19.2, combinational 2.5, SRAMs 2.9); workload 872,728 ns |
+| Strobe to first pair | <= 14 cycles | 13 | 1.3, bench `test=workload`, run 48 | 13 |
+| Sustained throughput, 16 lines | >= 2.0 pixels per cycle | 2.0 | 1.3, bench `test=workload`, run 48 | 2.0 |
+| Memory-map comparison at the end of every run | no mismatch | none in 12 runs, on the RTL and both netlists (bench 17 of 17, gate simulation 24 of 24 items) | 1.3, `rescaler_low_power`, run 48 | none in 12 runs, RTL and both netlists (bench 17 of 17, gate simulation 24 of 24) |
+| Bank reads and render clock (release 1.2's bench) | a bank read only while rendering or for a debug read of that bank; no render clock pulse from the fourth edge after a line's end | no violation in 12 runs, on the RTL and both netlists | 1.3, `rescaler_low_power`, run 48 | no violation in 12 runs, RTL and both netlists |
+| Coverage, lines and branches | >= 90% each | 99.7% and 99.3% (coverage 3 of 3 items) | 1.3, `rescaler_low_power`, run 48 | 99.7% and 99.3% |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 (mutants 2 of 2 items), caught by tests | 1.3, `rescaler_low_power`, run 48; CI | 29 of 30 and 19 of 20; survivor 18 (write port) not caught at 8.0 ns |
+| Equivalence, crossings, structure | pass | pass | 1.3, `rescaler_low_power`, run 48 | pass |
+| Same logic, pins and outline as release 1.1's placement | ports, logic, pins, pin order and outline kept | frozen 5 of 5 items | 1.3, `rescaler_low_power`, run 48 | ports, pins, pin order, outline kept against release 1.1's floorplan (frozen 4 of 4); logic by equiv and rtl |
+| Scan shift through every chain (own check) | all eight chains | pass | 1.3, own check, run 48 | pass |
+| Four-state reset simulation (own check) | no unknown control output | pass | 1.3, own check, run 48 | pass |
+| DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers; LVS 10 of 10 items | 1.3, `rescaler_low_power`, run 48 | DRC 0 markers; LVS 10 of 10 items |
+| DRC, IHP extra rules | no marker | release 1.3: not finished (started at 16:38 on 28 December on one core, about 6 h; see Open below); release 1.2: 0 markers (6 h 20 min on one core); release 1.1: 0 markers (6 h 09 min) | `signoff/rescaler_low_power_extra_rules.toml` (1.3), `signoff/rescaler_eco_extra_rules.toml` (1.2), `signoff/rescaler_extra_rules.toml` (1.1) | not finished (started 05:24 on 29 December on one core) |
+| Antennas, routing checker | none | none (antenna 1 of 1 items) | 1.3, `rescaler_low_power`, run 48 | none |
+| Antennas, stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | no marker on release 1.3's GDS (0 markers in 0 report items, 26 min on one core); release 1.2: none; release 1.1: one gate at 200.44 | `make probe-antenna` on run 48's GDS | no marker (0 markers in 0 report items), after a diode beside the one gate that run 54 showed at 200.44 |
+| Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | 1.3, run 48's global-route stage (as run 45's) | 0 |
+| Static IR drop, VDD and VSS | <= 3% | 1.09 mV (0.090%) on VDD, 0.98 mV (0.082%) on VSS, fed at a 100 um TopMetal2 grid | 1.3, `rescaler_low_power`, run 48 | 1.06 mV (0.089%) on VDD, 0.80 mV (0.066%) on VSS |
+| TopMetal2 shapes (own check) | none | none | 1.3, own check, run 48 | none |
+| Cells | about 63,000 logic cells at SPAN 2 (specification, Size; the locked size gives 62,000) | 63,123 logic cells by sign-off's count, size check passing; 72,858 synthesized without ABC's buffers; 97,274 placed cells in the final database | 1.3, `rescaler_low_power`, run 48; run 9 | 63,123 logic cells; 92,496 placed cells |
+| Utilization, final, with the macros | <= 70% | 62.3% (own clock report) | 1.3, own check, run 48 | 60.5% |
+| Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | 1.3, `rescaler_low_power`, run 48 | unchanged; goals pass |
+| Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port; LEF pins as release 1.2's | pass on release 1.3's final database (254 signal pins; 470 port slacks per corner); LEF equal to release 1.2's apart from antenna figures (run 49); manifest in `runs/views_manifest.txt` | `make views` on run 48's database | pass on release 2.0's database; LEF equal to release 1.3's apart from antenna figures; manifest in `runs/views_manifest_release_2_0.txt` |
 
 Each own check was also run on its bad input, which it rejected.
 
 ## Status
 
+**The 125 MHz grade is signed off as release 2.0.** Run 55 gave **"SIGNOFF PASS rescaler_125: 30 passed; not
+applicable: rebuilt, levels, faults, record"** with the power goal met (37.4 mW against at most 52.0) and every
+own check passing; run 56 is its release-bar run (see [Releases](runs/releases.rst)). Releases 1.1, 1.2 and 1.3
+rebuilt from an empty build folder to their SHA-256 sums after the grade's flow landed (run 57). Open at
+release 2.0:
+- The setup margin is 4 ps at the slow corner, on a `clk_axi` to `clk_core` path (`pend_desc[520]` to
+  `act_x_end[47]`).
+- The grade's `[frozen]` table keeps ports, pins, pin order and outline, not logic: the floorplan-stage
+  database it starts from precedes scan stitching, so every register's scan inputs differ from it (run 52).
+  equiv and rtl prove the logic.
+- Mutant survivor 18 (`rtl/write_port.sv`) is not caught at the grade's period by the locked bench (29 of 30,
+  bar 26); the bench is locked for this release.
+- The kit's extra DRC rules on release 2.0's and release 1.3's GDS had not ended when release 2.0 was tagged.
+
 **The block is signed off at release 1.3.** Run 48 at commit cff0117 gave
 **"SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels, faults"** with the power goal
 met (39.085 mW against at most 52.0), and every own check passed. Its build folder began empty in a clean
-clone. Release 1.2 (tag `v1.2`, `signoff/rescaler_eco.toml`, run 42) and release 1.1 (tag `v1.1`,
+clone. Release 1.2 (tag `v1.2`, judged at be38b1b and landed by 0bfa6b1, `signoff/rescaler_eco.toml`, run 42) and release 1.1 (tag `v1.1`, landed by b20ed15,
 `signoff/rescaler.toml`, at b09f45f) were signed off before it, and both still rebuild from the committed
 files to their SHA-256 sums (run 46).
 
@@ -72,8 +94,8 @@ for releases 1.1 to 1.3, the mutants bar (reached by tests) and the hand-off vie
 reason from a report, a review or a failing test.
 
 Open at release 1.3:
-- The kit's extra DRC rules on release 1.3's GDS had not ended when release 1.3 was tagged; the result is
-  recorded in [Releases](runs/releases.rst) when the run ends.
+- The kit's extra DRC rules on release 1.3's GDS had not ended when release 1.3 was tagged, nor, on a third
+  start, when release 2.0 was tagged; see [Releases](runs/releases.rst).
 - The stand-in for the tool's proof of mutant 3, `make check-mutant-proof`, still does not decide (PROOF
   UNDECIDED at commit fb48bcf). Release 1.2's bench, which release 1.3 keeps, catches mutant 3, so it is no
   longer needed and is kept as it was.

@@ -371,7 +371,11 @@ SHA-256 12e036ba… and the GDS 96092748…; ``make probe-antenna RELEASE_VARIAN
 "0 markers in 0 report items".
 
 **Run 56** is ``make signoff RELEASE_VARIANT=125 SIGNOFF_FLAGS=--release THREADS=6`` on run 55's build folder,
-with the clone moved to the commit that holds the record (5f503fd).
+with the clone moved to the commit that holds the record (5f503fd)::
+
+    SIGNOFF PASS rescaler_125: 31 passed; not applicable: rebuilt, levels, faults
+
+with the record check passing (17 of 17 items) and every own check passing with its bad input.
 
 **Run 57** rebuilt releases 1.1 to 1.3 with ``make eco-metal THREADS=8`` and ``make low-power-gds THREADS=8`` in a
 clean clone whose build folder began empty, at the stage thread counts that the flow pins (8 for release 1.1's

@@ -56,7 +56,11 @@ release-bar run on the same build folder at commit 5f503fd, gave::
 
     SIGNOFF PASS rescaler_125: 30 passed; not applicable: rebuilt, levels, faults, record   (run 55)
 
-with every own check passing, each with its bad input. Run 56's verdict is given below. Setup is +0.004 ns at
+and run 56::
+
+    SIGNOFF PASS rescaler_125: 31 passed; not applicable: rebuilt, levels, faults   (run 56)
+
+each with every own check passing, each with its bad input. Setup is +0.004 ns at
 the slow corner, hold +0.029 ns at the fast corner, ``clk_core`` skew 0.360 ns, and power 37.4 mW on the
 workload at 125 MHz. ``make probe-antenna RELEASE_VARIANT=125`` found no marker on its GDS (SHA-256 96092748...),
 after the ECO placed an antenna diode beside the one gate that run 54's GDS showed at 200.44. ``make views

@@ -68,7 +68,9 @@ Each own check was also run on its bad input, which it rejected.
 
 **The 125 MHz grade is signed off as release 2.0.** Run 55 gave **"SIGNOFF PASS rescaler_125: 30 passed; not
 applicable: rebuilt, levels, faults, record"** with the power goal met (37.4 mW against at most 52.0) and every
-own check passing; run 56 is its release-bar run (see [Releases](runs/releases.rst)). Releases 1.1, 1.2 and 1.3
+own check passing; run 56, its release-bar run on the same build folder at 5f503fd, gave **"SIGNOFF PASS
+rescaler_125: 31 passed; not applicable: rebuilt, levels, faults"** with every own check passing (see
+[Releases](runs/releases.rst)). Releases 1.1, 1.2 and 1.3
 rebuilt from an empty build folder to their SHA-256 sums after the grade's flow landed (run 57). Open at
 release 2.0:
 - The setup margin is 4 ps at the slow corner, on a `clk_axi` to `clk_core` path (`pend_desc[520]` to

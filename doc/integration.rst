@@ -266,7 +266,8 @@ differ from release 1.1's in ``net15013`` and the coupling of its neighbours, an
 ``runs/views_manifest_release_1_2.txt``.
 
 The GDS of release 1.3 has no marker under the kit's main DRC rules (sign-off of run 48), and LVS is clean.
-The kit's extra rules on it had not ended when release 1.3 was tagged (see Releases). The GDS of release 1.2 has
+The kit's extra rules on it had not ended when release 1.3 was tagged; a later run on the same GDS found no
+marker ("PASS drc 3 of 3 items passed", 6 h 05 min on one core, ended on 29 December; see Releases). The GDS of release 1.2 has
 no marker under the kit's main DRC rules (sign-off of run 42), and LVS is clean. Nor has
 it any under the kit's extra rules (the maximal deck and the main-rule parts, in one run of 6 h 20 min, which ended
 after release 1.2 was tagged). The GDS of release 1.1 has no marker under the main rules (run 41) nor under the

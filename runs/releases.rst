@@ -23,12 +23,12 @@ Sign-off verdict                               SIGNOFF FAIL            SIGNOFF P
 Power on the workload                          59.8 mW                 59.3 mW                 59.3 mW                 39.1 mW                 37.4 mW at 125 MHz
 Mutants, all draw                              26 of 30                26 or 25 of 30 (a)      30 of 30                30 of 30                29 of 30
 Antenna probe, stricter deck                   not run                 one gate at 200.44      no marker               no marker               no marker
-Extra DRC rules                                no result               0 markers               0 markers               not finished (b)        not finished (e)
+Extra DRC rules                                no result               0 markers               0 markers               0 markers (b)            not finished (e)
 =============================================  ======================  ======================  ======================  ======================  ========================
 
 (a) 26 of 30 in the runs in which the tool proved mutant 3 equivalent, 25 of 30 in the others.
 (b) started on release 1.3's GDS three times on one core (16:38 and 21:49 on 28 December, 02:11 on 29 December);
-    the first two ended with their sessions; see Release 1.3.
+    the first two ended with their sessions, the third passed; see Release 1.3.
 (c) 1b34bf6, the next commit, adds release 1.3's integration notes to it.
 (d) the commit that lands release 2.0's records, tagged ``v2.0``; see Release 2.0.
 (e) started on release 2.0's GDS at 05:24 on 29 December, on one core; see Release 2.0.
@@ -107,7 +107,9 @@ release 1.3.
 The kit's extra DRC rules (``signoff/rescaler_low_power_extra_rules.toml``) were started on release 1.3's GDS at
 16:38 on 28 December, on one core, and had not ended when release 1.3 was tagged. That run and a second one,
 started at 21:49, ended with their sessions. A third was started at 02:11 on 29 December, on release 1.3's GDS
-(SHA-256 dc147078..., the sum that run 57 rebuilt), and had not ended when release 2.0 was tagged. Releases 1.1
+(SHA-256 dc147078..., the sum that run 57 rebuilt), and ended at 08:16, after release 2.0 was tagged, with "PASS
+drc 3 of 3 items passed" in 6 h 05 min on one core: no marker under the kit's extra rules. The SRAMs were checked
+as black boxes and density was not checked. Releases 1.1
 and 1.2 needed 6 h 09 min and 6 h 20 min for the same rules.
 
 Release 1.2

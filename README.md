@@ -51,7 +51,7 @@ release-bar run on the same build folder at 5f503fd.
 | Scan shift through every chain (own check) | all eight chains | pass | 1.3, own check, run 48 | pass |
 | Four-state reset simulation (own check) | no unknown control output | pass | 1.3, own check, run 48 | pass |
 | DRC (IHP main rules), LVS | no marker, clean | DRC 0 markers; LVS 10 of 10 items | 1.3, `rescaler_low_power`, run 48 | DRC 0 markers; LVS 10 of 10 items |
-| DRC, IHP extra rules | no marker | release 1.3: not finished (started at 16:38 on 28 December on one core, about 6 h; see Open below); release 1.2: 0 markers (6 h 20 min on one core); release 1.1: 0 markers (6 h 09 min) | `signoff/rescaler_low_power_extra_rules.toml` (1.3), `signoff/rescaler_eco_extra_rules.toml` (1.2), `signoff/rescaler_extra_rules.toml` (1.1) | not finished (started 05:24 on 29 December on one core) |
+| DRC, IHP extra rules | no marker | release 1.3: 0 markers ("PASS drc 3 of 3 items passed", 6 h 05 min on one core, ended 08:16 on 29 December, after release 2.0 was tagged); release 1.2: 0 markers (6 h 20 min on one core); release 1.1: 0 markers (6 h 09 min) | `signoff/rescaler_low_power_extra_rules.toml` (1.3), `signoff/rescaler_eco_extra_rules.toml` (1.2), `signoff/rescaler_extra_rules.toml` (1.1) | not finished (started 05:24 on 29 December on one core) |
 | Antennas, routing checker | none | none (antenna 1 of 1 items) | 1.3, `rescaler_low_power`, run 48 | none |
 | Antennas, stricter copy of the kit's deck (not a sign-off check) | the kit's rule Ant.b: cumulative ratio <= 200 without a diode | no marker on release 1.3's GDS (0 markers in 0 report items, 26 min on one core); release 1.2: none; release 1.1: one gate at 200.44 | `make probe-antenna` on run 48's GDS | no marker (0 markers in 0 report items), after a diode beside the one gate that run 54 showed at 200.44 |
 | Global-route overflow | 0, or a few left to the detailed router | 0, before and after the repair | 1.3, run 48's global-route stage (as run 45's) | 0 |
@@ -80,7 +80,8 @@ release 2.0:
   equiv and rtl prove the logic.
 - Mutant survivor 18 (`rtl/write_port.sv`) is not caught at the grade's period by the locked bench (29 of 30,
   bar 26); the bench is locked for this release.
-- The kit's extra DRC rules on release 2.0's and release 1.3's GDS had not ended when release 2.0 was tagged.
+- The kit's extra DRC rules on release 2.0's GDS had not ended when release 2.0 was tagged. On release 1.3's GDS
+  they passed with no marker (6 h 05 min, ended after the tag).
 
 **The block is signed off at release 1.3.** Run 48 at commit cff0117 gave
 **"SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels, faults"** with the power goal
@@ -96,8 +97,8 @@ for releases 1.1 to 1.3, the mutants bar (reached by tests) and the hand-off vie
 reason from a report, a review or a failing test.
 
 Open at release 1.3:
-- The kit's extra DRC rules on release 1.3's GDS had not ended when release 1.3 was tagged, nor, on a third
-  start, when release 2.0 was tagged; see [Releases](runs/releases.rst).
+- The kit's extra DRC rules on release 1.3's GDS ended, on a third start, after release 2.0 was tagged, with no
+  marker; see [Releases](runs/releases.rst).
 - The stand-in for the tool's proof of mutant 3, `make check-mutant-proof`, still does not decide (PROOF
   UNDECIDED at commit fb48bcf). Release 1.2's bench, which release 1.3 keeps, catches mutant 3, so it is no
   longer needed and is kept as it was.

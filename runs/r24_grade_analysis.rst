@@ -1,5 +1,5 @@
 The 125 MHz grade: analysis of release 1.3 at the grade's clocks, and the plan
-=============================================================================
+==============================================================================
 
 The display ASIC needs a faster grade of the same block in the same four slots: ``clk_core`` at 8.000 ns (half of
 a 250 MHz pixel clock), ``clk_axi`` at 16.000 ns (still ``clk_core`` divided by two), and everything else as the
@@ -127,29 +127,29 @@ slow) plus the wire along the channel, so no macro can lead by more than about 2
 Levers
 ------
 
-=====================================================  ==================================================  ===========
-Lever                                                  Estimate                                            Cycles
-=====================================================  ==================================================  ===========
-Larger macro clock lead (the tree stage's rule: 0.5    +0.4 to +0.6 ns on the read group (banks 1, 3, 4 to     0
+=====================================================  ============================================================  ===========
+Lever                                                  Estimate                                                      Cycles
+=====================================================  ============================================================  ===========
+Larger macro clock lead (the tree stage's rule: 0.5    +0.4 to +0.6 ns on the read group (banks 1, 3, 4 to           0
 ns, plus the read's shortfall against 1.0 ns, as far   7 to about 1.3 ns of lead); the rule keeps the inputs'
 as the inputs keep 2.0 ns, judged at 8.0 ns)           2.0 ns, and read hold keeps 1.6 ns or more
-Data pin buffer (sg13g2_buf_4 to buf_8) and the read   0.1 to 0.3 ns on the read paths; needed only if the     0
+Data pin buffer (sg13g2_buf_4 to buf_8) and the read   0.1 to 0.3 ns on the read paths; needed only if the           0
 register's multiplexer (data on its fast input)        lead falls short
-Read registers beside the data pins                    0.4 to 0.75 ns on the read paths, but 11 to 20% more    0
+Read registers beside the data pins                    0.4 to 0.75 ns on the read paths, but 11 to 20% more          0
                                                        placed wire and 11,198 overflows at global route
                                                        (run 30): not used
-Placement at 8.0 ns, timing-driven, with repair at     the wire-buffer chains of the step generator,           0
+Placement at 8.0 ns, timing-driven, with repair at     the wire-buffer chains of the step generator,                 0
 8.0 ns at every stage                                  divider and bank enable (1.0 to 2.9 ns each) and the
                                                        weak fanout buffers: 0.3 to 0.8 ns on those groups
-Sizing and repair at 8.0 ns after the tree and at      the 0.35 ns hold uncertainty's delay cells on           0
+Sizing and repair at 8.0 ns after the tree and at      the 0.35 ns hold uncertainty's delay cells on                 0
 global route (the flow's stages, with the period       ``clk_axi`` to ``clk_core`` paths, the normalizer's
 setting)                                               operand fanout: 0.1 to 0.5 ns
-RTL stage in the normalizer's multiply                 closes the normalizer (25 levels) outright              +1
-RTL stage between the line strobe and the active       closes the active gate's enable outright; the set       +1
+RTL stage in the normalizer's multiply                 closes the normalizer (25 levels) outright                    +1
+RTL stage between the line strobe and the active       closes the active gate's enable outright; the set             +1
 gate (line 0's compare registered)                     then applies one line later unless the render
                                                        pipeline moves with it
-RTL stage in the step generator's origin selection     closes the step generator's origins outright            +1
-=====================================================  ==================================================  ===========
+RTL stage in the step generator's origin selection     closes the step generator's origins outright                  +1
+=====================================================  ============================================================  ===========
 
 The first pair leaves 13 cycles after the strobe (run 48), against a bar of 14, so at most one RTL stage on the
 strobe's path fits.

@@ -16,7 +16,7 @@ MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 FLOW_COMMON := flow/kit.tcl flow/common.tcl $(BLOCK_SETUP)
 SDC := constraints/$(BLOCK).sdc
 
-.PHONY: check-constraints-grade global-route eco final views check-views check-views-bad check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
+.PHONY: check-start-utilization check-constraints-grade global-route eco final views check-views check-views-bad check-topmetal2 check-feed-points ci check-reset-x check-reset-x-bad check-topmetal2-bad all synth floorplan place global-place congestion early check-floorplan check-floorplan-bad check-constraints check-constraints-bad cts route gds signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -281,18 +281,23 @@ check-views-bad:
 check-topmetal2: $(RELEASE)/final.gds
 	$(PYTHON_EXE) checks/topmetal2_check.py $(RELEASE)/final.gds
 
+# starting utilization of the netlist that is placed: the floorplan stage's database after scan replacement
+check-start-utilization: $(BUILD)/floorplan.odb
+	CHECK_DATABASE=$(BUILD)/floorplan.odb $(OPENROAD) scripts/start_utilization.tcl
+
 # the feed points of the drop analysis follow the straps of the floorplan
 check-feed-points: $(BUILD)/floorplan.odb
 	FEED_DATABASE=$(BUILD)/floorplan.odb FEED_OUTPUT=$(BUILD)/$(BLOCK).power.toml $(OPENROAD) scripts/feed_points.tcl
 	@cmp $(BUILD)/$(BLOCK).power.toml signoff/$(BLOCK).power.toml \
 		|| { echo "signoff/$(BLOCK).power.toml is stale: regenerate it with scripts/feed_points.tcl"; exit 1; }
 
-# the whole sign-off of the release, then the project's own checks on it; every part runs, and any failure fails.
-# RELEASE_VARIANT=eco judges release 1.2, and RELEASE_VARIANT=125 the 125 MHz grade. Release 1.1's own
-# configuration runs on its database as
+# the whole sign-off of the release, then the project's own checks on it; every part runs, and any failure fails,
+# except that an own check whose name is a row of signoff/pending is reported as open, as sign-off reports its
+# pending rows, and fails under --release. RELEASE_VARIANT=eco judges release 1.2, and RELEASE_VARIANT=125 the
+# 125 MHz grade. Release 1.1's own configuration runs on its database as
 # signoff run signoff/$(BLOCK).toml.
 OWN_CHECKS := check-feed-points check-reset-x check-reset-x-bad check-topmetal2 check-topmetal2-bad \
-	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad
+	check-scan-shift check-scan-shift-bad check-clocks check-clocks-bad check-start-utilization
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG := signoff/$(BLOCK)_$(RELEASE_VARIANT).toml
 # the grade's bench file carries its clock periods; the 115 MHz releases use release 1.2's bench file
@@ -306,6 +311,8 @@ signoff: $(RELEASE)/final.gds $(SIGNOFF_BENCH)
 		if $(MAKE) --no-print-directory $$check CHECK_DATABASE=$(RELEASE)/final.odb $(RELEASE_UNBUILT) \
 			CHECK_SPEF=build/signoff/$(BLOCK)_$(RELEASE_VARIANT)/parasitics/slow_1p08V_125C.spef > $(RELEASE)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
+		elif [ -z "$(filter --release,$(SIGNOFF_FLAGS))" ] && grep -q "^$$check[[:space:]]" signoff/pending; then \
+			tail -n 5 $(RELEASE)/$$check.log; echo "$$check: FAIL, open in signoff/pending"; \
 		else \
 			tail -n 5 $(RELEASE)/$$check.log; echo "$$check: FAIL"; status=1; \
 		fi; \
@@ -319,7 +326,8 @@ include checks/checks.mk
 
 # continuous integration: the bench with release 1.2's checks, its mutants, the flow through global placement on
 # the designed floorplan, the early sign-off of that database, and the floorplan and constraint checks with their
-# bad inputs, and the project's SRAM and clock gate models against the kit's
+# bad inputs, the project's SRAM and clock gate models against the kit's, and the starting utilization, which is
+# reported as open while its row stands in signoff/pending
 FUNCTION_JOBS ?= 4
 ci: $(ECO_BENCH)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out build/ci/function
@@ -334,7 +342,13 @@ ci: $(ECO_BENCH)/design.json
 	$(MAKE) check-constraints-grade CHECK_STAGE=global_place
 	$(MAKE) check-reset-x check-reset-x-bad check-topmetal2-bad
 	$(MAKE) check-models check-models-bad
-	@echo "ci: 14 passed, 0 failed"
+	@if $(MAKE) --no-print-directory check-start-utilization; then \
+		echo "ci: 15 passed, 0 failed"; \
+	elif grep -q "^check-start-utilization[[:space:]]" signoff/pending; then \
+		echo "check-start-utilization: FAIL, open in signoff/pending"; echo "ci: 14 passed, 1 open, 0 failed"; \
+	else \
+		echo "check-start-utilization: FAIL"; exit 1; \
+	fi
 
 # four-state reset simulation of the synthesized netlist: no control output is unknown after reset
 check-reset-x: $(BUILD)/synth.v

@@ -102,7 +102,8 @@ foreach inst [$block getInsts] {
         lappend macro_insts $inst
         continue
     }
-    # a scan flop counts as the plain flop that sized the core
+    # a scan flop counts as the plain flop that sized the core: this figure judges the outline's sizing, and
+    # scripts/start_utilization.tcl gives the starting utilization of the netlist that is placed
     set plain [[ord::get_db] findMaster [regsub {^sg13g2_sdf} [$master getName] sg13g2_df]]
     if {[is_scan_flop $inst] && $plain ne "NULL"} {
         set area [expr {[um [$plain getWidth]] * [um [$plain getHeight]]}]
@@ -115,10 +116,11 @@ foreach inst [$block getInsts] {
 }
 set placed [expr {$unplaced == 0}]
 set utilization_now [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "check: %s, %d cells, %d macros, utilization %.1f%%" [expr {$placed ? "placed" : "floorplan"}] \
+puts [format "check: %s, %d cells, %d macros, utilization %.1f%% with scan flops counted as plain flops" \
+    [expr {$placed ? "placed" : "floorplan"}] \
     [llength $cells] [llength $macro_insts] [expr {100 * $utilization_now}]]
 if {!$placed && abs($utilization_now - $target_utilization) > $utilization_tolerance} {
-    complain [format "floorplan utilization %.1f%% is not within %.1f points of %.0f%%" [expr {100 * $utilization_now}] \
+    complain [format "floorplan utilization with plain flops %.1f%% is not within %.1f points of %.0f%%" [expr {100 * $utilization_now}] \
         [expr {100 * $utilization_tolerance}] [expr {100 * $target_utilization}]]
 }
 

@@ -317,15 +317,20 @@ twice that plan, comes from it.
 Floorplan
 ---------
 
-The outline is a rectangle twice as wide as it is high, long west to east, sized for 52% starting
-utilization including the macros. It was fixed at RTL freeze and does not follow later netlists. The netlist of
-RTL freeze has 0.999 mm\ :sup:`2` of cells without the buffers that mapping adds, and the eight macros take
-1.201 mm\ :sup:`2` (784.48 x 191.34 um each), so the core is ``sqrt((0.999 + 1.201) / 0.52 / 2)`` = 1.454 mm
-high and twice that wide. On the row grid (3.78 um) and the site grid (0.48 um) this is 385 rows of 2910.72 um,
-a core of 2910.72 x 1455.30 um. The margin to the die is 10 um rounded up to the grids (10.08 um at the sides,
-11.34 um at the top and bottom), so the die is 2930.88 x 1477.98 um (4.332 mm\ :sup:`2`). The flow takes the
-core size from the block's floorplan settings and checks it against the grids. The plan's 2600 x 1300 um
-assumed 0.55 mm\ :sup:`2` of cells.
+The outline is a rectangle twice as wide as it is high, long west to east. It was sized at RTL freeze for
+52% starting utilization including the macros, on the netlist of RTL freeze with plain flops, and does not follow
+later netlists. That netlist has 0.999 mm\ :sup:`2` of cells without the buffers that mapping adds, and the
+eight macros take 1.201 mm\ :sup:`2` (784.48 x 191.34 um each), so the core is
+``sqrt((0.999 + 1.201) / 0.52 / 2)`` = 1.454 mm high and twice that wide. On the row grid (3.78 um) and the site
+grid (0.48 um) this is 385 rows of 2910.72 um, a core of 2910.72 x 1455.30 um, at which that netlist fills 51.9%.
+The margin to the die is 10 um rounded up to the grids (10.08 um at the sides, 11.34 um at the top and bottom),
+so the die is 2930.88 x 1477.98 um (4.332 mm\ :sup:`2`). The flow takes the core size from the block's floorplan
+settings and checks it against the grids. The plan's 2600 x 1300 um assumed 0.55 mm\ :sup:`2` of cells.
+
+The netlist that is placed has a scan flop in place of each of its 8,051 flops, 0.117 mm\ :sup:`2` more, and
+starts at 54.7% (run 58, on the floorplan stage's database after scan replacement, from which every release
+starts). This misses the 52% target and is listed open: 52% with the scan flops would need a core of about
+4.46 mm\ :sup:`2`, beyond the frozen outline and the die-area goal.
 
 =======================  ===================================================================================
 Region                   Contents and size

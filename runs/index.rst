@@ -81,6 +81,7 @@ Run  Commit       Stage      WNS (ns)     TNS (ns)  Hold (ns)     Overflow      
 55   5062501 (k)  sign-off   +0.004       0.0       +0.029        --            0         2     1.360         The 125 MHz grade
 56   5f503fd      sign-off   +0.004       0.0       +0.029        --            0         2     1.360         The 125 MHz grade
 57   5062501 (k)  rebuild    --           --        --            --            --        2     --            The 125 MHz grade
+58   d82004b      floorplan  --           --        --            --            --        2     1.116         Starting utilization
 ===  ===========  =========  ===========  ========  ============  ============  ========  ====  ============  =================================
 
 (a) trial global route of the placed database, ``make congestion``.
@@ -145,3 +146,7 @@ every row. Run 50 times release 1.3's final database at the grade's clocks. Run 
 working folder at its pinned 8 threads. Run 52 is the record run of a clean clone, runs 53 and 54 the ECO stage in the working
 folder (run 54 with sign-off's parasitics, slack and corners checks alone), runs 55 and 56 the record and
 release runs of release 2.0 in a clean clone, and run 57 the rebuild of releases 1.1 to 1.3.
+
+Run 58 is ``make check-start-utilization`` in a clean clone of d82004b with an empty build folder: synthesis, the
+floorplan stage and the starting utilization of the netlist that is placed, 54.68% against 52%
+(``runs/r25_start_utilization.rst``). Its area is the floorplan database's standard cells after scan replacement.

@@ -59,10 +59,12 @@ release-bar run on the same build folder at 5f503fd.
 | TopMetal2 shapes (own check) | none | none | 1.3, own check, run 48 | none |
 | Cells | about 63,000 logic cells at SPAN 2 (specification, Size; the locked size gives 62,000) | 63,123 logic cells by sign-off's count, size check passing; 72,858 synthesized without ABC's buffers; 97,274 placed cells in the final database | 1.3, `rescaler_low_power`, run 48; run 9 | 63,123 logic cells; 92,496 placed cells |
 | Utilization, final, with the macros | <= 70% | 62.3% (own clock report) | 1.3, own check, run 48 | 60.5% |
+| Utilization, starting, with the macros: the netlist that is placed, on the floorplan stage's database after scan replacement (own check, `make check-start-utilization`) | 52% (within 1.5 points) | **54.7%, a miss**, listed in `signoff/pending`: scan replacement adds 0.117 mm2 to the 51.9% at which the outline was sized on the netlist with plain flops | release 1.1's floorplan, from which every release starts; own check, run 58 at d82004b | 54.7% (the same floorplan) |
 | Core and die, frozen at RTL freeze | 2:1, die area <= 4,340,000 um2 | 2910.72 x 1455.30 um, die 2930.88 x 1477.98 um (4,331,782 um2); goals pass | 1.3, `rescaler_low_power`, run 48 | unchanged; goals pass |
 | Hand-off views checked (own checks) | abstract true to the GDS, with antenna figures on every signal pin; models within 0.02 ns of the block at every data port; LEF pins as release 1.2's | pass on release 1.3's final database (254 signal pins; 470 port slacks per corner); LEF equal to release 1.2's apart from antenna figures (run 49); manifest in `runs/views_manifest.txt` | `make views` on run 48's database | pass on release 2.0's database; LEF equal to release 1.3's apart from antenna figures; manifest in `runs/views_manifest_release_2_0.txt` |
 
-Each own check was also run on its bad input, which it rejected.
+Each own check was also run on its bad input, which it rejected. The starting utilization check fails on the
+releases' own floorplan (run 58), which is its listed miss.
 
 ## Status
 
@@ -80,6 +82,10 @@ release 2.0:
   equiv and rtl prove the logic.
 - Mutant survivor 18 (`rtl/write_port.sv`) is not caught at the grade's period by the locked bench (29 of 30,
   bar 26); the bench is locked for this release.
+- The starting utilization is 54.7% against the specification's 52% (run 58, `make check-start-utilization`,
+  listed in `signoff/pending`), at every release, since all start from release 1.1's floorplan: the outline was
+  sized at RTL freeze on the netlist with plain flops (51.9%), and the scan flops that are placed add 0.117 mm2.
+  Meeting 52% would take a core of about 4.46 mm2, beyond the frozen outline and the die-area goal.
 - The kit's extra DRC rules on release 2.0's GDS had not ended when release 2.0 was tagged. On release 1.3's GDS
   they passed with no marker (6 h 05 min, ended after the tag).
 
@@ -115,15 +121,16 @@ Open at release 1.3:
 | Command | What it does |
 |---|---|
 | `make`, or `make synth` to `make gds` (`floorplan`, `place`, `cts`, `global-route`, `route`, `eco`, `final`) | the flow through placement or to the named stage under build/rescaler, each stage redone only when its inputs' content changes |
-| `make ci` | the test command: release 1.2's bench, coverage and mutants, the flow through global placement, early sign-off, floorplan and constraint checks, and the model agreement check |
+| `make ci` | the test command: release 1.2's bench, coverage and mutants, the flow through global placement, early sign-off, floorplan and constraint checks, the model agreement check, and the starting utilization, reported as open while it is listed |
 | `make low-power-cts` to `make low-power-gds` (`low-power-global-route`, `low-power-route`, `low-power-final`) | the low-power layout from release 1.1's placement under build/rescaler_low_power, at its own pinned 7 threads |
 | `make grade-place` to `make grade-gds` (`grade-cts`, `grade-global-route`, `grade-route`, `grade-final`), `make grade-bench` | the 125 MHz grade, release 2.0, from release 1.1's floorplan under build/rescaler_125, at its own pinned 8 threads, and its bench file at the grade's clock periods |
 | `make eco-metal`, `make eco-bench` | release 1.2's ECO stage and patched bench under build/rescaler_eco |
-| `make signoff` | rebuilds up to the low-power layout's GDS, then runs `signoff run signoff/rescaler_low_power.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points); `RELEASE_VARIANT=eco` does the same for release 1.2 with `signoff/rescaler_eco.toml`, and `RELEASE_VARIANT=125` for release 2.0 with `signoff/rescaler_125.toml` and the grade's bench file |
+| `make signoff` | rebuilds up to the low-power layout's GDS, then runs `signoff run signoff/rescaler_low_power.toml` and the own checks (scan shift, clock report, reset X, TopMetal2, feed points, starting utilization); `RELEASE_VARIANT=eco` does the same for release 1.2 with `signoff/rescaler_eco.toml`, and `RELEASE_VARIANT=125` for release 2.0 with `signoff/rescaler_125.toml` and the grade's bench file |
 | `make views` | the hand-off views and manifest of the low-power layout, release 1.3 (release 1.2's with `RELEASE_VARIANT=eco`, release 2.0's, timed at the grade's clocks, with `RELEASE_VARIANT=125`), then `make check-views check-views-bad` |
 | `make probe-antenna` | the stricter antenna deck on the same release's GDS (about 40 minutes on one core) |
 | `make check-models`, `make check-models-bad` | the project's SRAM and clock gate models against the kit's models of the same cells on the same stimulus, cycle by cycle, and the same comparison on faulty copies, which it must reject |
 | `make congestion`, `make check-floorplan`, `make check-constraints` | trial global route, floorplan, scan and constraint checks of the placed database; `make check-constraints-grade` checks the constraints at the grade's clocks |
+| `make check-start-utilization` | the starting utilization of the netlist that is placed, on the floorplan stage's database, against 52% (a listed miss: `make signoff` and `make ci` report it as open while its row stands in `signoff/pending`) |
 | `make check-mutant-proof`, `make check-mutant-proof-bad` | the stand-in for mutant 3's proof and its bad case (about 35 and 3 minutes) |
 | `make eco-bench` and `signoff run signoff/rescaler_eco.toml --only lock,design,bench` | release 1.2's bench on the RTL |
 | `signoff run signoff/rescaler.toml` | release 1.1's sign-off |

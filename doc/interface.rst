@@ -56,7 +56,7 @@ Write link
 A word is transferred at a rising edge of ``clk_wr`` at which ``wr_valid`` and ``wr_ready`` are both high.
 ``wr_valid`` may rise without waiting for ``wr_ready``. The word is queued in a FIFO of 16 words and written
 to its bank in a free cycle of the core (see Bank access in the Rescaler specification). ``wr_ready`` is low
-while the FIFO is full and while any of the resets below is in progress.
+while the FIFO is full and while ``rst_core_n`` or ``rst_wr_n`` is in progress.
 
 When the core renders no line, a word is in its bank at most 6 ``clk_wr`` cycles plus 6 ``clk_core`` cycles
 after its transfer, plus one ``clk_core`` cycle for each word and each debug read ahead of it.
@@ -66,7 +66,9 @@ Line start and pixel output
 
 A line starts at the rising edge of ``clk_core`` at which ``ls_strobe`` is high (edge 0). ``ls_line`` is
 sampled at the same edge. Lines 0 to 1439 render. A strobe with a line number of 1440 or more is a blanking
-strobe and is ignored. Within a frame, lines must be strobed in order from line 0, one strobe per line.
+strobe. A blanking strobe may come at any time, within a frame too, and is ignored. Within a frame, lines must
+be strobed in order from line 0, one strobe per line. A frame may end after any line, and the next line-0 strobe
+starts a new one.
 
 Each line produces exactly 1280 pairs, one per cycle with ``px_valid`` high, when every covered pixel lies
 within the span. The first pair appears after edge 13, that is, 13 cycles after the strobe's edge. A pair
@@ -85,7 +87,9 @@ The slave follows AXI4-Lite with 12-bit addresses and 32-bit data. Address bits 
 ``AWPROT`` and ``ARPROT`` are absent. The write address and write data may arrive in either order or
 together. The slave takes one write and one read at a time. It raises ``awready`` and ``wready`` for one
 cycle each, when it takes each one, and answers with ``bvalid`` after it has both. It raises ``arready``
-when it takes a read and answers with ``rvalid``. Reads and writes proceed independently.
+when it takes a read and answers with ``rvalid``. Reads and writes proceed independently, except that a write
+to ``DBG_ADDR`` waits while a ``DBG_DATA_LO`` read is waiting (see Where requests meet); since the slave takes
+one write at a time, every later write waits behind it.
 
 ``wstrb`` selects the bytes written. Unmapped addresses read as 0 and ignore writes, with OKAY. Writes to
 read-only registers are ignored with OKAY.
@@ -98,7 +102,8 @@ Register                   Address   Access  Function
 =========================  ========  ======  ===================================================================
 ``INFO``                   0x000     RO      ``[7:0]`` SPAN, ``[15:8]`` number of windows (8)
 ``COMMIT``                 0x004     RW      write ``[0]`` = 1 to commit the pending set; reads ``[0]`` pending
-``STATUS``                 0x008     RO      ``[0]`` commit pending, ``[1]`` commit cancelled, ``[2]`` core in reset
+``STATUS``                 0x008     RO      ``[0]`` commit pending, ``[1]`` commit cancelled by a core reset,
+                                             until the next commit starts, ``[2]`` core in reset
 ``OVERRUN``                0x00C     RO      ``[15:0]`` overrun count, wraps at 65536
 ``DBG_ADDR``               0x010     RW      ``[11:9]`` bank, ``[8:0]`` bank address
 ``DBG_DATA_LO``            0x014     RO      reads the bank word at ``DBG_ADDR``; returns bits ``[31:0]``
@@ -114,10 +119,16 @@ Register                   Address   Access  Function
 
 Window ``w`` (0 to 7) is at offset ``0x20 * w`` from the addresses shown. Offset 0x11C of each window reads 0.
 Unused bits read 0. After reset the windows are disabled, every field is 0 except ``SX`` and ``SY``, which are
-0x10000 (1.0), and ``DBG_ADDR`` is 0.
+0x10000 (1.0), and ``DBG_ADDR`` and ``DBG_DATA_HI`` are 0.
 
 The step floor is applied to the 20-bit field after the byte enables: a write that leaves the field below
 0x01000 stores 0x01000.
+
+A change in the core domain shows in reads as follows. An overrun counted at a strobe, and a commit applied at a
+line-0 strobe, show in every read whose address handshake comes after the ``clk_core`` edge that captures the
+strobe. What a core reset changes (STATUS ``[2]``, a cancelled commit, OVERRUN cleared) shows in reads taken
+3 ``clk_axi`` cycles or more after ``rst_core_n`` falls; while the core is in reset no read is taken (see
+Resets at the ports).
 
 Debug read
 ~~~~~~~~~~
@@ -125,7 +136,9 @@ Debug read
 A read of ``DBG_DATA_LO`` reads the bank word at ``DBG_ADDR`` in the next free core cycle, returns its bits
 ``[31:0]``, keeps bits ``[63:32]`` for ``DBG_DATA_HI`` and increments ``DBG_ADDR`` by one (bank 7 address 511
 wraps to bank 0 address 0). When the core renders no line, ``rvalid`` rises at most 12 ``clk_core`` cycles
-after ``arready``. During a fully covered line it waits for the end of the line's reads. A read of
+after ``arready``. During a line, ``rvalid`` rises at most 6 ``clk_core`` cycles after the start of the first
+free cycle (see Bank access in the Rescaler specification) that starts one ``clk_core`` cycle or more after the
+address handshake. During a fully covered line it therefore waits for the end of the line's reads. A read of
 ``DBG_DATA_HI`` does not access the banks.
 
 If the core domain is in reset when the read is taken, or enters reset before the word returns, the read is
@@ -157,9 +170,10 @@ Descriptor write while a commit is pending             SLVERR, the register is u
 COMMIT write while a commit is pending                 SLVERR, the pending commit is unchanged.
 Commit against the line-0 strobe                       The set is applied at the first line-0 strobe captured after
                                                        the divider has finished (at most 400 ``clk_core`` cycles
-                                                       after the COMMIT response). A strobe closer than that is
-                                                       rendered with the old set, and the new set is applied at
-                                                       the next frame. A line never mixes the two sets.
+                                                       after the COMMIT response). A line-0 strobe captured before
+                                                       the divider has finished is rendered with the old set, and
+                                                       the new set is applied at the next frame. A line never
+                                                       mixes the two sets.
 Strobe during a line                                   The line ends. Pairs not yet presented are dropped, the line
                                                        has no ``px_last``, OVERRUN increments, and the new line
                                                        starts normally.
@@ -167,8 +181,11 @@ Strobe with ``ls_line`` of 1440 or more                No line starts, a running
                                                        counted.
 Write address and data in either order or together     The write completes once both are taken. ``awready`` and
                                                        ``wready`` rise in the cycle each is taken.
-Read and write at the same time                        Both proceed. A read of a register written in the same
-                                                       cycle returns the old or the new value.
+Read and write at the same time                        Both proceed, except in the next case. A read of a register
+                                                       written in the same cycle returns the old or the new value.
+``DBG_ADDR`` write while a ``DBG_DATA_LO`` read waits  The write is answered after the read. The read uses the old
+                                                       address, and the write is applied after the read's
+                                                       increment (after the read alone when it ends in SLVERR).
 =====================================================  ============================================================
 
 Resets at the ports

@@ -75,7 +75,8 @@ strobe of line ``Y`` and advances by ``SY`` at each later strobed line that the 
 horizontal walker of a window is loaded with ``OX`` at the start of each line and advances by ``2 * SX``
 after each pair of its display range, whether the window is visible at that pair or hidden by a
 lower-numbered one. Lines must therefore be strobed in order within a frame, from line 0 upwards, as the
-panel timing does. Blanking strobes (line 1440 or more) may appear in any number between frames.
+panel timing does. A blanking strobe (line 1440 or more) may come at any time, within a frame too, and is
+ignored.
 
 Cells and weights
 -----------------
@@ -189,7 +190,8 @@ Bank access
 
 Rendering, link writes and debug reads meet on the banks. A read slot of a covered pair reads all eight
 banks. Any other slot, and every cycle in which no line is rendering, is free: it serves first a waiting
-debug read and otherwise the oldest word in the write FIFO. Rendering therefore never waits for a write or a
+debug read and otherwise the oldest word in the write FIFO. The cycles before a line's first read slot are free
+too. Rendering therefore never waits for a write or a
 debug read. The order of a link write and a rendered read of the same cell within one frame is free.
 
 A bank is read only in two cases. Every bank is read in each read slot of a covered pair, so bank reads
@@ -223,6 +225,8 @@ The 125 MHz grade (release 2.0) runs ``clk_core`` at 8.000 ns, half of a 250 MHz
 at 16.000 ns, still ``clk_core`` divided by two; ``clk_wr``, the shift clocks, the port budgets in nanoseconds
 and every other limit are as stated here. The constraints take the ``clk_core`` period from one setting,
 ``core_period_ns`` (8.696 ns unless set), and derive ``clk_axi`` from it.
+
+All three clocks run continuously in functional operation.
 
 ``clk_axi`` is timed as a clock related to ``clk_core``. The ports ``clk_core`` and ``clk_axi`` may arrive
 with up to 0.30 ns of skew in either direction, which the constraints add to the uncertainty between the two

@@ -153,6 +153,9 @@ Clock          Period       Requirement at the block's ports
 ``clk_wr``     10 ns        from the acquisition block, asynchronous to the other two
 =============  ===========  =====================================================================
 
+All three clocks run continuously in functional operation and during reset; the chip must not stop ``clk_wr``
+while the acquisition block is idle (see Clocks in the Rescaler specification).
+
 The rising edges of ``clk_axi`` coincide with every second rising edge of ``clk_core`` at the block's ports.
 The block times the paths between the two as synchronous, with 0.30 ns added to their uncertainty for the skew
 between the ports. The chip's clock tree must hold the skew between the ``clk_core`` and ``clk_axi`` ports of

@@ -6,9 +6,11 @@ layouts of the full flow, judged by ``signoff/rescaler.toml``. Release 1.2 is a 
 routed database, judged by its own configuration, ``signoff/rescaler_eco.toml``. Release 1.3 is the low-power
 layout: release 1.1's placement with a smaller clock tree and everything after it, judged by
 ``signoff/rescaler_low_power.toml``. Release 2.0 is the 125 MHz grade, a layout of its own from release 1.1's
-floorplan, judged by ``signoff/rescaler_125.toml``. Releases 1.1, 1.2, 1.3 and 2.0 are signed off, and release
-1.0 is not. Run
-numbers are those of the run table.
+floorplan, judged by ``signoff/rescaler_125.toml``. No release is signed off. Releases 1.1, 1.2, 1.3 and 2.0
+passed sign-off and every own check that their runs made, but they are not signed off, because each starts from
+release 1.1's floorplan, whose starting utilization is 54.7% against the specification's 52% (run 58, a listed
+miss; the check was not among those that their runs made). Release 1.0 failed sign-off. Run numbers are those of
+the run table.
 
 =============================================  ======================  ======================  ======================  ======================  ========================
 Figure                                         Release 1.0             Release 1.1             Release 1.2             Release 1.3             Release 2.0 (125 MHz)
@@ -60,7 +62,7 @@ and run 56::
 
     SIGNOFF PASS rescaler_125: 31 passed; not applicable: rebuilt, levels, faults   (run 56)
 
-each with every own check passing, each with its bad input. Setup is +0.004 ns at
+each with every own check that it ran passing, each with its bad input. Setup is +0.004 ns at
 the slow corner, hold +0.029 ns at the fast corner, ``clk_core`` skew 0.360 ns, and power 37.4 mW on the
 workload at 125 MHz. ``make probe-antenna RELEASE_VARIANT=125`` found no marker on its GDS (SHA-256 96092748...),
 after the ECO placed an antenna diode beside the one gate that run 54's GDS showed at 200.44. ``make views
@@ -98,7 +100,7 @@ same build folder::
 
     SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels, faults
 
-Every own check passed, each with its bad input. An earlier release run of the same layout (run 47) failed only
+Every own check that the run made passed, each with its bad input. An earlier release run of the same layout (run 47) failed only
 on the missing record, on a machine that was then replaced. ``make probe-antenna`` found no marker on release
 1.3's GDS (SHA-256 dc147078...), and ``make views`` rebuilt the hand-off views from its database; what changes
 for the chip is given in Rescaler integration notes, section What changes for the chip from release 1.2 to
@@ -141,7 +143,7 @@ release 1.2's release-bar run::
 
     SIGNOFF PASS rescaler_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Every own check passed, each with its bad input. Release 1.2 differs from release 1.1 by one net's wire, and
+Every own check that the run made passed, each with its bad input. Release 1.2 differs from release 1.1 by one net's wire, and
 every timing, power and drop figure of run 42 equals run 41's. The record run of the ECO's configuration, at
 commit 54242eb, wrote release 1.2's rows of ``runs/signoff.csv``. ``make probe-antenna`` in run 42's clone found
 no marker on release 1.2's GDS. The hand-off views were rebuilt from its database, and how they compare with

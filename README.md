@@ -68,11 +68,16 @@ releases' own floorplan (run 58), which is its listed miss.
 
 ## Status
 
-**The 125 MHz grade is signed off as release 2.0.** Run 55 gave **"SIGNOFF PASS rescaler_125: 30 passed; not
+**No release is signed off**: every release starts from release 1.1's floorplan, whose starting utilization is
+54.7% against the specification's 52% (run 58, a listed miss).
+
+**Release 2.0, the 125 MHz grade, passed sign-off and every other own check, but it is not signed off, because
+its starting utilization is 54.7% against 52%.** Run 55 gave **"SIGNOFF PASS rescaler_125: 30 passed; not
 applicable: rebuilt, levels, faults, record"** with the power goal met (37.4 mW against at most 52.0) and every
-own check passing; run 56, its release-bar run on the same build folder at 5f503fd, gave **"SIGNOFF PASS
-rescaler_125: 31 passed; not applicable: rebuilt, levels, faults"** with every own check passing (see
-[Releases](runs/releases.rst)). Releases 1.1, 1.2 and 1.3
+own check that it ran passing; run 56, its release-bar run on the same build folder at 5f503fd, gave
+**"SIGNOFF PASS rescaler_125: 31 passed; not applicable: rebuilt, levels, faults"** with every own check that it
+ran passing (see [Releases](runs/releases.rst)). The starting utilization check was not among those checks; run
+58 ran it on the floorplan from which release 2.0 starts. Releases 1.1, 1.2 and 1.3
 rebuilt from an empty build folder to their SHA-256 sums after the grade's flow landed (run 57). Open at
 release 2.0:
 - The setup margin is 4 ps at the slow corner, on a `clk_axi` to `clk_core` path (`pend_desc[520]` to
@@ -89,12 +94,15 @@ release 2.0:
 - The kit's extra DRC rules on release 2.0's GDS had not ended when release 2.0 was tagged. On release 1.3's GDS
   they passed with no marker (6 h 05 min, ended after the tag).
 
-**The block is signed off at release 1.3.** Run 48 at commit cff0117 gave
+**Release 1.3, the 115 MHz release, passed sign-off and every other own check, but it is not signed off,
+because its starting utilization is 54.7% against 52%.** Run 48 at commit cff0117 gave
 **"SIGNOFF PASS rescaler_low_power: 31 passed; not applicable: rebuilt, levels, faults"** with the power goal
-met (39.085 mW against at most 52.0), and every own check passed. Its build folder began empty in a clean
-clone. Release 1.2 (tag `v1.2`, judged at be38b1b and landed by 0bfa6b1, `signoff/rescaler_eco.toml`, run 42) and release 1.1 (tag `v1.1`, landed by b20ed15,
-`signoff/rescaler.toml`, at b09f45f) were signed off before it, and both still rebuild from the committed
-files to their SHA-256 sums (run 46).
+met (39.085 mW against at most 52.0), and every own check that it ran passed; the starting utilization check was
+not among them (run 58 ran it). Its build folder began empty in a clean clone. Release 1.2 (tag `v1.2`, judged
+at be38b1b and landed by 0bfa6b1, `signoff/rescaler_eco.toml`, run 42) and release 1.1 (tag `v1.1`, landed by
+b20ed15, `signoff/rescaler.toml`, at b09f45f) passed sign-off and the own checks of their runs before it in the
+same way, and are not signed off for the same miss; both still rebuild from the committed files to their
+SHA-256 sums (run 46).
 
 Closed at release 1.3 are the documents, the RTL at SPAN 2, the twelve-run bench with its reference model, the
 model agreement check of the bench's SRAM and clock gate models, the constraints, the flow from synthesis to GDS

@@ -191,8 +191,9 @@ Bank access
 Rendering, link writes and debug reads meet on the banks. A read slot of a covered pair reads all eight
 banks. Any other slot, and every cycle in which no line is rendering, is free: it serves first a waiting
 debug read and otherwise the oldest word in the write FIFO. The cycles before a line's first read slot are free
-too. Rendering therefore never waits for a write or a
-debug read. The order of a link write and a rendered read of the same cell within one frame is free.
+too, except that the cycle after the edge of a strobe that ends a line still holds the ended line's next read
+slot, if it has one. Rendering therefore never waits for a write or a debug read. The order of a link write
+and a rendered read of the same cell within one frame is free.
 
 A bank is read only in two cases. Every bank is read in each read slot of a covered pair, so bank reads
 fall between a line's strobe and the registration of its last pair. One bank, the one that bits ``[11:9]`` of
